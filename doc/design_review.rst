@@ -1,0 +1,136 @@
+=============================================
+Sternway-RDU Design Review
+=============================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by reading concrete cases through it. Each
+finding is listed below with its severity, the fix now in the plan and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument. No requirement was eased by a
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At one lane the lane-1 flit of a word met the stall rule of the lane-0 flit, so a
+       beat took 8 cycles, and the granule-end flag fired on both flits of word 7.
+     - medium
+     - The compare key is word address and lane, each lane is written through the bank
+       write mask, and granule end marks only the last flit of a granule.
+     - Pipeline model ``model/accumulate.m`` at both LANES values. Bench run ``workload``
+       checks the beat time at the chosen LANES through the throughput figure.
+   * - R2
+     - An AXI reset stopped the AXI clock, and handshakes stayed live for a cycle after a
+       reset was asserted, so a core beat was accepted and lost.
+     - high
+     - ``clk_axi`` comes from a port and runs through either reset. Each reset synchronizer
+       forces its domain's handshake outputs idle one cycle before the state clears.
+     - Bench run ``resets``: each reset alone and both, mid-traffic, at minimum length,
+       first access after release.
+   * - R3
+     - An internal divider restarted at a random phase after an AXI reset, leaving 0 ps of
+       the AXI budget inside.
+     - high
+     - ``clk_axi`` is an input from the chip's clock generator, with its edges on every
+       other ``clk_core`` edge (integration notes).
+     - Sign-off timing of the ``axi_`` ports against ``clk_axi``; the bench clock generator.
+       Due in the first full pass, since sign-off timing needs the routed top.
+   * - R4
+     - The AXI registers had no test clock, so they could not shift.
+     - high
+     - A fifth clock mux after the ``clk_axi`` port passes phase 0 in test modes.
+     - Scan shift simulation through every chain and the per-phase skew script. Due in the
+       first full pass, since the chains are stitched at layout.
+   * - R5
+     - An AXI reset alone during a job sent later results to address 0 and hung the job.
+     - high
+     - The core domain copies LENGTH and L2_BASE at START and uses only the copies.
+     - Bench run ``resets``: AXI reset in mid-job, every result address and DONE checked.
+   * - R6
+     - A core reset alone left BUSY set and DONE never came, and a START during the reset
+       was accepted.
+     - medium
+     - A core-in-reset level clears BUSY, sets ABORTED for a running job and makes START
+       answer SLVERR.
+     - Bench run ``resets``: core reset in mid-job, STATUS read and START written during it.
+   * - R7
+     - The top's IR share could not be met with the stated bump pitch at 2 W/mm2.
+     - high
+     - Split of 2.0% at the top and 0.4% in the slice, a VDD and a VSS bump over each
+       column's banks, and M8/M9 straps sized from an IR estimate at the floorplan.
+     - IR estimate of the top floorplan, then sign-off ``ir`` at both levels, both loads and
+       both corners. Due in the first full pass for sign-off.
+   * - R8
+     - Read as seven registers after the macro's read register, the pipeline wrote the bank
+       at edge 8, so a contribution seven cycles behind lost its predecessor's sum.
+     - high
+     - The plan gives the load edge of every register, with the bank write at edge 7 and
+       forwards from RES, WR, H1 and H2 at distances 3 to 6.
+     - Pipeline model ``model/accumulate.m``; bench run ``distances`` makes every distance
+       from 1 to 7 occur; RTL assertion on the receive-to-write latency.
+   * - R9
+     - The slice outline sized from the synthesized area gave a final utilization of 56 to
+       65%.
+     - medium
+     - The outline is sized from the expected final area and re-derived after the first
+       synthesis.
+     - ``scripts/check_floorplan.py`` on the placed layout; final layout due in the first
+       full pass.
+   * - R10
+     - Four banks north of the notch left two 1.8 um channels for 420 pin escapes.
+     - medium
+     - The bank block starts about 20 um west of the notch, with two 10 um channels.
+     - Floorplan picture and ``scripts/check_floorplan.py`` (macro positions, orientation).
+   * - R11
+     - The core pin count was 4,544, not 4,512.
+     - low
+     - Corrected in the plan.
+     - Top floorplan pin count.
+
+2 Second Review
+===============
+
+The cases below were found by a second reading of the plan. Each held for the plan as it
+then stood and is closed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After an AXI reset alone, BUSY read 0 while the core domain still ran a job, so
+       software could start a second job on top of it, and a completion event that fell in
+       the reset was lost.
+     - high
+     - BUSY, DONE and ERROR are levels held by the core domain from one START to the next.
+       START answers SLVERR while BUSY is 1.
+     - Bench run ``resets`` (AXI reset mid-job, then START) and ``axi``.
+   * - S2
+     - An asynchronously asserted reset was sampled mid-cycle by registers of the other
+       domain and by the cores, which could disagree on a transfer.
+     - high
+     - Both edges of each reset are synchronized, and the handshake outputs go idle one
+       cycle before the state behind them clears.
+     - Bench run ``resets`` (assertion swept over every cycle of a START transfer); the
+       sign-off ``crossings`` check on the final netlist, due in the first full pass.
+   * - S3
+     - Beats held by the cores across a core-domain reset entered the next job and shifted
+       every later beat of that port.
+     - medium
+     - The interface specification requires the core senders to be reset with
+       ``rst_core_n`` and to drop held beats.
+     - Bench run ``resets``: the core drivers drop held beats at a core reset and the next
+       job is checked exactly.

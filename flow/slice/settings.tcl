@@ -1,0 +1,41 @@
+# ============================================================================
+# settings.tcl : rdu_slice floorplan, pin and scan settings
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Outline sizing
+# ---------------------------------------------------------------------------
+set growth_factor      1.12
+set hold_buffer_share  0.04
+set utilization_target 0.54
+set utilization_low    0.50
+set utilization_high   0.58
+set l_share_of_box     0.88
+set box_aspect         1.6
+set notch_width_share  0.30
+set notch_height_share 0.40
+set core_margin        1.08
+
+# ---------------------------------------------------------------------------
+# Banks
+# ---------------------------------------------------------------------------
+set bank_west_of_notch 20.0
+set bank_channel       10.0
+set spine_row_strip    10.0
+set spine_row_strip_min 4.0
+set bank_halo          1.08
+
+# ---------------------------------------------------------------------------
+# Pins and layers
+# ---------------------------------------------------------------------------
+set pin_layer          M5
+set pin_depth          0.192
+set top_routing_layer  M6
+set top_supply_layer   M7
+set place_density      0.60
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains        8
+set chain_balance      0.05

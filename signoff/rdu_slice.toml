@@ -1,0 +1,81 @@
+# ============================================================================
+# rdu_slice.toml : sign-off configuration of the slice partition
+# ============================================================================
+include = "signoff/rdu_slice.limits.toml"
+design  = "designs/rdu_slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+odb   = "build/slice/4_place.odb"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdu_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/rdu_slice/capture.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets of the partition
+# ---------------------------------------------------------------------------
+# The top allows 470 ps outside a core port and adds a buffer and wire within
+# 40 ps. The spine ports are registered on both sides and share the period.
+[[timing.port]]
+name      = "core_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by location after synthesis"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the slice reset is asynchronous at the partition edge and enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "test modes bypass the reset synchronizer so the tester drives the reset directly"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test and held for all of it"
+
+[routing]
+top_supply_layer = "M7"
