@@ -278,6 +278,9 @@ L2 holds l2_ready low                                Results wait in the drain F
                                                      is lost or reordered within a slice.
 START while BUSY is 1                                SLVERR, the running job continues.
 START while CORE_RESET is 1                          SLVERR.
+START on the AXI edge at which CORE_RESET rises      SLVERR. A START accepted on an earlier
+                                                     edge whose job the core reset then ends
+                                                     sets ABORTED.
 START with an invalid LENGTH                         SLVERR.
 AXI read and write accepted on the same edge         The read returns the value from before
                                                      the write.
@@ -315,9 +318,21 @@ rst_axi_n   4 clk_axi cycles        two edges to be sampled and two to clear the
 
 The handshake outputs of the core domain (``core_ready``, ``l2_valid`` and the internal
 crossbar and drain handshakes) go idle one cycle before the state behind them is cleared,
-and stay idle until that state leaves reset. A job in progress is lost. While the core
-domain is in reset, CORE_RESET reads 1, BUSY reads 0 and START answers SLVERR. ABORTED is set
-if BUSY was 1 when CORE_RESET rose.
+and stay idle until that state leaves reset. Counting as edge 1 the first rising edge of
+the port's clock at which the reset input is low, the outputs are idle from the edges
+listed below. A transfer can complete on an earlier edge, since the logic behind the port
+is not yet in reset.
+
+============================================  ===========  =========
+Outputs                                       Reset        Idle from
+============================================  ===========  =========
+l2_valid, crossbar and drain handshakes       rst_core_n   edge 4
+core_ready                                    rst_core_n   edge 6
+AXI ready and valid outputs                   rst_axi_n    edge 3
+============================================  ===========  =========
+
+A job in progress is lost. While the core domain is in reset, CORE_RESET reads 1, BUSY
+reads 0 and START answers SLVERR. ABORTED is set if BUSY was 1 when CORE_RESET rose.
 
 The 32 core senders and the L2 receiver must be reset with ``rst_core_n`` and must drop any
 beat that they hold. A beat held by a core across the reset would otherwise be taken as the

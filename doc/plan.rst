@@ -45,10 +45,10 @@ Drain path          pairs the final words of a beat, four-beat FIFO             
 2.1 Lanes
 ---------
 
-``LANES`` sets the number of FP32 elements that a slice adds per cycle. The plan sets 2 and
-accepts 1 after trial synthesis, and the first synthesis keeps the value whose slice size
-lies nearest 24,000 cells (section 7). At two lanes a beat takes two cycles, each slice
-retires two accumulations per cycle and the unit retires 16.
+``LANES`` sets the number of FP32 elements that a slice adds per cycle. The value whose
+slice size lies nearest 24,000 cells at the first synthesis is kept. At two lanes the slice
+has 29,320 cells and at one lane 18,557 (run 001), so ``LANES`` is 2. A beat then takes two
+cycles, each slice retires two accumulations per cycle and the unit retires 16.
 
 2.2 Accumulate pipeline
 -----------------------
@@ -94,6 +94,29 @@ word receives its contributions in cluster order. After the first granules the c
 run one granule apart and all eight destinations take a flit every cycle. A flit passes
 four registers from the send register to the home slice's RX (top input, midpoint, mux
 output, RX), within the limit of six.
+
+2.4 Rules settled by the models
+-------------------------------
+
+The ordering protocol and the accumulate pipeline were model-checked before their RTL was
+written (``make model``). Neither model found a fault in the plan. The rules below were
+left open by the plan and are fixed here, as the models and the RTL apply them.
+
+* A flit carries no cluster number. The receiving slice keeps its own turn count, which
+  advances on each granule-end flag at RX, and the ordering model shows that it always
+  equals the sending cluster.
+* The select takes -0.0 for cluster 0 first, then the youngest match among RES, WR, H1 and
+  H2, then RD.
+* H1 and H2 shift on every edge and hold an invalid entry when the bank captured nothing.
+* The stall compares RX only against the bank read register and RD.
+* A cluster-7 flit reserves its drain FIFO entry per beat, on the first final word of the
+  beat.
+* At one lane a word is sent as lane 0 then lane 1, and the flags ride on lane 1 only.
+
+In legal traffic the shortest granule has two words, so a distance of 1 never occurs at
+two lanes, and at one lane distances 2 and 3 never occur either. The stall on the bank
+read register is therefore unreachable from the ports. ``model/FINDINGS.rst`` lists what
+each model leaves out.
 
 3 Clocks
 ========
@@ -170,10 +193,12 @@ from the slice tree's useful skew and not from the budget above.
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous inputs. Each is synchronized in its own
 domain on both edges by a three-flop wrapper. The second flop ends the synchronizer, and its
 output forces the domain's handshake outputs idle. The third flop clears the state one cycle
-later, and on release the outputs stay idle until the state is out of reset. Each slice
-synchronizes its ``rst_n`` again, two cycles later than the top. The core-in-reset level
-sent to the AXI domain therefore stays high for four cycles after the top's state leaves
-reset, so no START reaches a slice that is still in reset.
+later, and on release the outputs stay idle until the state is out of reset. The top
+copies its core reset once per column, so that the reset net never crosses the die in one
+cycle, and each slice synchronizes its ``rst_n`` again. The slices therefore leave reset
+two cycles after the top's columns. The core-in-reset level sent to the AXI domain stays
+high for five cycles after the top synchronizer releases, so no START reaches a slice that
+is still in reset.
 
 The minimum low time of ``rst_core_n`` follows from the path that it must clear, as below.
 
@@ -204,19 +229,20 @@ during capture.
 The slice outline is an L whose bounding box is 1.6:1, with a notch of 30% of the long edge
 by 40% of the short edge at the outer corner for the cluster's mesh router. The outline is
 sized from the expected final cell area, since utilization is judged on the final layout.
-The first cut from the planned 24,000 cells is given below, and section 7 gives the figures
-after the first synthesis.
+The first cut from the planned 24,000 cells and the outline after the first synthesis
+(run 001) are given below.
 
-=========================================  ======================================
-Item                                       First cut
-=========================================  ======================================
-Standard cells after synthesis             24,000 x 0.14 um2 = 3,400 um2
-Standard cells after routing               3,400 x 1.12 + 136 = 3,944 um2
-Banks                                      4 x 8.36 x 33.6 um = 1,124 um2
-L area at 54% of the final area            9,385 um2
-Bounding box (L area / 0.88)               130.6 x 81.7 um
-Notch                                      39.2 x 32.7 um
-=========================================  ======================================
+==========================================  ======================  ======================
+Item                                        First cut               After synthesis
+==========================================  ======================  ======================
+Cells after synthesis, scan flops included  3,400 um2               3,836 um2
+Cells after routing (x 1.12)                3,808 um2               4,296 um2
+Hold buffers                                136 um2                 172 um2
+Banks                                       1,124 um2               1,124 um2
+L area at 54% of the final area             9,385 um2               10,356 um2
+Bounding box (L area / 0.88)                130.6 x 81.7 um         136.9 x 85.9 um
+Notch (30% by 40%)                          39.2 x 32.7 um          41.1 x 34.3 um
+==========================================  ======================  ======================
 
 In slice coordinates the spine edge is north and the outer long edge south, and the notch
 takes the south-east corner. The notch has no rows, pins, straps or wires. The core ports
@@ -265,11 +291,10 @@ between the levels is given below.
 ============  ===========  ===================================  ============================
 Port          Top budget   Split                                Slice budget outside
 ============  ===========  ===================================  ============================
-core_*        470 ps       top buffer and wire within 40 ps     510 ps
-l2_*          650 ps       registered in the last drain stage   not a slice port
-axi_*         1,176 ps     registered, timed against clk_axi    not a slice port
-xbs_, xbr_,   internal     registered on both sides             588 ps (half the period)
-drn_, ctl_
+core ports    470 ps       top buffer and wire within 40 ps     510 ps
+L2 port       650 ps       registered in the last drain stage   not a slice port
+AXI4-Lite     1,176 ps     registered, timed against clk_axi    not a slice port
+spine ports   internal     registered on both sides             588 ps (half the period)
 ============  ===========  ===================================  ============================
 
 6.2 Other budgets

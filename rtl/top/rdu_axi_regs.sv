@@ -177,10 +177,11 @@ module rdu_axi_regs #(
                           | write_irq_status | write_info;
 
   // START needs an idle job, the core domain out of reset and an even
-  // LENGTH from 2 to 4096
+  // LENGTH from 2 to 4096. A START on the edge where the core-in-reset level
+  // first arrives is refused too, since the core domain would drop it.
   assign start_write   = write_ctrl & write_strobe[0] & write_data[0];
   assign length_valid  = ~length[0] & (length != 13'd0) & (~length[12] | (length[11:0] == 12'd0));
-  assign start_allowed = ~status_busy & ~core_reset_seen & length_valid;
+  assign start_allowed = ~status_busy & ~core_reset_seen & ~core_in_reset & length_valid;
   assign write_error   = ~write_mapped | (start_write & ~start_allowed);
   assign write_apply   = write_perform & ~write_error;
   assign start_accept  = write_apply & start_write;
@@ -316,11 +317,21 @@ module rdu_axi_regs #(
 
   always_ff @(posedge clk) begin
     if (read_perform) begin
-      read_data       <= read_value;
-      read_resp_error <= read_error;
+      read_data <= read_value;
     end
-    if (write_perform) begin
-      write_resp_error <= write_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_state) begin
+      read_resp_error  <= 1'b0;
+      write_resp_error <= 1'b0;
+    end else begin
+      if (read_perform) begin
+        read_resp_error <= read_error;
+      end
+      if (write_perform) begin
+        write_resp_error <= write_error;
+      end
     end
   end
 

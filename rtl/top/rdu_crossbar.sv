@@ -24,11 +24,9 @@ module rdu_crossbar (
   logic [7:0][7:0]  grant;
   logic [7:0][7:0]  grant_by_source;
 
-  always_comb begin
-    for (int source = 0; source < 8; source++) begin
-      for (int dest = 0; dest < 8; dest++) begin
-        grant_by_source[source][dest] = grant[dest][source];
-      end
+  for (genvar source = 0; source < 8; source++) begin : gen_grant_source
+    for (genvar dest = 0; dest < 8; dest++) begin : gen_grant_dest
+      assign grant_by_source[source][dest] = grant[dest][source];
     end
   end
 

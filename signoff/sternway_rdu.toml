@@ -1,0 +1,66 @@
+# ============================================================================
+# sternway_rdu.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/sternway_rdu.limits.toml"
+design  = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/4_place.odb"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sternway_rdu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sternway_rdu/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sternway_rdu/capture.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rdu_slice"
+lef  = "build/slice/rdu_slice.lef"
+lib  = { slow = "build/slice/rdu_slice_SS.lib", fast = "build/slice/rdu_slice_FF.lib" }
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by location after synthesis"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift", "capture"]
+reason = "test modes bypass the reset synchronizers so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test and held for all of it"
