@@ -13,3 +13,28 @@ include flow/common/common.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
 -include model/model.mk
+-include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Function checks of both levels, the slice flow through placement with its
+# floorplan check and early sign-off, the top's early sign-off on its
+# synthesized netlist, and the four-state reset check.
+.PHONY: ci ci-function ci-xcheck ci-top-early
+
+ci: ci-function slice-ci ci-top-early ci-xcheck
+
+ci-function:
+	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-rdu_slice
+	$(SIGNOFF) run signoff/sternway_rdu.toml --only lock,design,bench,mutants --out build/signoff/ci-sternway_rdu
+
+# CI places only the slice, so the top is synthesized on the placed slice's
+# views and judged early on its netlist.
+ci-top-early:
+	$(MAKE) --no-print-directory top-synth SLICE_VIEW_SOURCE=$(SLICE_BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/sternway_rdu.toml --early $(TOP_BUILD)/1_synth.v \
+	  --out build/signoff/ci-sternway_rdu.early
+
+ci-xcheck:
+	scripts/xcheck.sh

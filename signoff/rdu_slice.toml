@@ -79,3 +79,11 @@ reason = "test_mode is set before a test and held for all of it"
 
 [routing]
 top_supply_layer = "M7"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["xbr_flit[79]", "ctl_length[0]", "ctl_length[12]"]
+reason = "the receive side keeps its own turn count and needs no job-end flag; LENGTH is even and at most 4,096, so its lowest bit is 0 and bit 12 is implied by the 11-bit last index wrapping"

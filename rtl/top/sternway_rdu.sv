@@ -367,6 +367,20 @@ module sternway_rdu #(
   // ---------------------------------------------------------------------------
   // Crossbar
   // ---------------------------------------------------------------------------
+  // Lane mask into the crossbar
+  // At two lanes every flit carries both lanes, so the mask is tied here.
+  // The slice drives it from a constant, which its hardened timing view
+  // cannot carry, and the crossbar registers would be left unclocked.
+  logic [7:0][79:0] send_flit;
+
+  for (genvar source = 0; source < 8; source++) begin : gen_send_flit
+    if (LANES == 2) begin : gen_both_lanes
+      assign send_flit[source] = {xbs_flit[source][79:78], 2'b11, xbs_flit[source][75:0]};
+    end else begin : gen_one_lane
+      assign send_flit[source] = xbs_flit[source];
+    end
+  end
+
   rdu_crossbar u_crossbar (
     .clk_column    (clk_column),
     .rst_state     (column_rst_state),
@@ -375,7 +389,7 @@ module sternway_rdu #(
     .start_column  (start_column),
     .send_valid    (xbs_valid),
     .send_ready    (xbs_ready),
-    .send_flit     (xbs_flit),
+    .send_flit     (send_flit),
     .receive_valid (xbr_valid),
     .receive_ready (xbr_ready),
     .receive_flit  (xbr_flit)

@@ -1,0 +1,95 @@
+# ============================================================================
+# 4_place.tcl : sternway_rdu placement, port buffers and placed timing
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+
+lappend macro_libs $::env(SLICE_LIB)
+load_stage $build_dir/3_pdn.odb SS
+read_mode_sdc func
+set_wire_parasitics
+set_cell_choices
+require_constrained 4_place
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every switching port gets its own buffer, which the core ports find in the
+# strips beside their slices. buffer_ports leaves out the ports held by case
+# analysis, so those are buffered one by one.
+buffer_ports -inputs -outputs
+
+# The clock ports of every mode are left to the tree builder.
+set held_ports {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[string match clk_* $name] || [$port getIoType] ne "INPUT"} continue
+  set loads [[$port getNet] getITerms]
+  if {![llength $loads]} continue
+  set master_name [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] == 1 && [string match BUF* $master_name]} continue
+  set net_name [[$port getNet] getName]
+  insert_buffer -net $net_name -buffer_cell [lindex $buffer_cell 0] -buffer_name port_buffer_$name
+  lappend held_ports $name
+}
+utl::info FLW 140 "buffered one by one: $held_ports"
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------------------
+# Electrical repair and legalization
+# ---------------------------------------------------------------------------
+# The scan enable and test mode nets reach every scan flop and slice, but
+# func mode holds them constant, which hides them from repair. They are
+# freed for the repair and held again after it.
+estimate_parasitics -placement
+set held_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $held_inputs
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 $held_inputs
+
+detailed_placement
+check_placement -verbose
+global_connect
+require_connected_supplies
+
+# ---------------------------------------------------------------------------
+# Placed timing, slow corner, ideal clocks
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+set report_file $build_dir/4_place.timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $report_file
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report_file
+report_wns -digits 1 >> $report_file
+report_tns -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+report_worst_paths $build_dir/4_place.paths.rpt 30
+
+set cells 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set metrics [open $build_dir/4_place.metrics w]
+puts $metrics "wns_ps    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $metrics "tns_ps    [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $metrics "hold_ps   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $metrics "cells     $cells"
+puts $metrics "area_um2  [format %.1f $cell_area]"
+close $metrics
+
+save_stage 4_place
+write_def $build_dir/4_place.def

@@ -1,0 +1,77 @@
+# ============================================================================
+# settings.tcl : sternway_rdu floorplan, grid and placement settings
+# ============================================================================
+
+set slice_master       rdu_slice
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set channel_width      10.0
+set channel_limit      12.0
+set port_strip         4.0
+set end_strip          5.0
+set core_margin        0.54
+set row_halo           1.08
+
+# Spine wires running east to west, and the share of the M4 and M6 tracks
+# that they may take
+set crossbar_wires     640
+set drain_wires        150
+set control_wires      100
+set spine_layers       {M4 M6}
+set spine_track_share  0.5
+
+# Macro origins on a common multiple of the site width and the M5 pitch, so
+# the slice pins stay on the top's tracks in either orientation
+set macro_grid_x       0.432
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set core_pin_layer     M5
+set side_pin_layer     M4
+set pin_depth          0.192
+set east_ports {
+  clk_axi rst_axi_n l2_valid l2_ready l2_data l2_addr
+  axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb
+  axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr
+  axi_rvalid axi_rready axi_rdata axi_rresp axi_irq
+}
+set west_ports {
+  clk_core rst_core_n clk_test clk_test_q test_mode scan_en scan_in scan_out
+}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# The spine and channels carry the slice's own grid up to M6. M8 and M9
+# form a mesh of VDD and VSS pairs over the whole die, fed from the bumps.
+# An M8 pair must fit in a port strip clear of the notch above it, so M8
+# stays under 1 um wide, where 0.5 um of spacing holds. Both layers are
+# as dense as their spacing rules allow.
+set m8_width           0.98
+set m8_spacing         0.5
+set m8_pitch           2.96
+set m9_width           2.0
+set m9_spacing         1.0
+set m9_pitch           6.0
+set bump_pitch         50.0
+set bump_pad           16.0
+set supply_volts       0.7
+set grid_halo          0.54
+
+# Load for the grid estimate, in W/mm2, over the standard cells and over
+# each slice's bank cluster
+set load_density       2.0
+set bank_density       4.6
+set top_drop_share     2.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density      0.55
+
+# The spine nets fan out to slices up to 500 um apart, and the slice views
+# set no slew limit at their pins, so long wires are buffered by length.
+set max_wire_length    200
