@@ -38,3 +38,16 @@ ci-top-early:
 
 ci-xcheck:
 	scripts/xcheck.sh
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+# The README shows the latest top picture that the flow has drawn, reduced.
+# It is taken as built, so this target never starts a flow run.
+DOC_TOP_PICTURE ?= $(TOP_BUILD)/4_place.png
+
+.PHONY: doc-images
+doc-images:
+	test -f $(DOC_TOP_PICTURE)
+	mkdir -p doc/images
+	convert $(DOC_TOP_PICTURE) -resize 800x -colors 64 PNG8:doc/images/sternway_rdu.png

@@ -25,6 +25,23 @@ name = "capture"
 sdc  = ["constraints/sternway_rdu/capture.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+# Scan ports carry no functional data, and in the test modes every port is
+# timed against the 200 MHz phases, so half of that period is given outside.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift", "capture"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,56 @@
+=============================================
+Sternway-RDU Runs
+=============================================
+
+Each run that decided something is listed below with the stage it reached. Slack is at
+the slow corner (SS, 5% OCV, locked uncertainty) in functional mode, and hold at the
+worse corner. Placed figures use ideal clocks. A run number names its record in this
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - slice
+     - ee53d4d
+     - synthesis, LANES 2 and 1
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 3,519 and 2,324
+     - ``001-lanes.rst``
+   * - 002
+     - slice
+     - ee53d4d
+     - placement
+     - +27.1
+     - 0
+     - .
+     - .
+     - .
+     - 3,836 (scan)
+     - ``002-slice-place.rst``
+   * - 003
+     - top
+     - 6d7b41c
+     - placement
+     - -16.8
+     - -27.5
+     - +40.7
+     - .
+     - .
+     - 4,031
+     - ``003-top-place.rst``

@@ -6,10 +6,11 @@ is bit-reproducible, and writes the sums to L2. It is built in ASAP7 at 850 MHz 
 level, `sternway_rdu`, holding eight copies of one hardened slice partition, `rdu_slice`,
 with full scan on four staggered shift phases.
 
-![Placed rdu_slice](doc/images/rdu_slice.png)
+![Placed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the placed slice: the L outline with the router notch at the south-east
-corner, the four banks in two mirrored pairs north of the notch, and the grid.
+The picture shows the placed top (run 003): eight slices in two rows with the north row
+mirrored, the router notches (blue) at the outer corners, and the top's own logic (green)
+in the spine between the rows.
 
 ## Targets and results
 
