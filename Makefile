@@ -32,7 +32,8 @@ ci-function:
 # CI places only the slice, so the top is synthesized on the placed slice's
 # views and judged early on its netlist.
 ci-top-early:
-	$(MAKE) --no-print-directory top-synth SLICE_VIEW_SOURCE=$(SLICE_BUILD)/4_place.odb
+	$(MAKE) --no-print-directory top-synth $(foreach corner,SS TT FF,$(SLICE_BUILD)/rdu_slice_$(corner).lib) \
+	  SLICE_VIEW_SOURCE=$(SLICE_BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/sternway_rdu.toml --early $(TOP_BUILD)/1_synth.v \
 	  --out build/signoff/ci-sternway_rdu.early
 

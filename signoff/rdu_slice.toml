@@ -30,7 +30,6 @@ sdc  = ["constraints/rdu_slice/capture.sdc"]
 # 40 ps. The spine ports are registered on both sides and share the period.
 [[timing.port]]
 name      = "core_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 

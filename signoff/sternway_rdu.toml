@@ -51,7 +51,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rdu_slice"
 lef  = "build/slice/rdu_slice.lef"
-lib  = { slow = "build/slice/rdu_slice_SS.lib", fast = "build/slice/rdu_slice_FF.lib" }
+lib  = { slow = "build/slice/rdu_slice_SS.lib", typical = "build/slice/rdu_slice_TT.lib", fast = "build/slice/rdu_slice_FF.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan

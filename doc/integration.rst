@@ -1,0 +1,60 @@
+=============================================
+Sternway-RDU Integration Notes
+=============================================
+
+1 Block
+=======
+
+Sternway-RDU is delivered as one hardened top level, ``sternway_rdu``, that holds eight
+placed copies of the hardened slice ``rdu_slice``. The ports and registers are specified in
+the interface specification, and the floorplan and budgets in the implementation plan.
+These notes list what the chip around the block must provide.
+
+2 Clocks
+========
+
+The chip's clock generator must provide the clocks listed below.
+
+==========  ==========  =================================================================
+Clock       Frequency   Requirement
+==========  ==========  =================================================================
+clk_core    850 MHz     free-running through either reset
+clk_axi     425 MHz     divided from clk_core, with each rising edge on a rising edge of
+                        clk_core at the block's ports, and running through either reset
+clk_test    200 MHz     50% duty cycle, used in the scan modes only
+clk_test_q  200 MHz     the same waveform delayed by 1.25 ns
+==========  ==========  =================================================================
+
+The AXI4-Lite master must be clocked by the same ``clk_axi`` edge, since the 1,176 ps
+budget of the ``axi_`` ports is timed against ``clk_axi`` at the block's port. The core
+and AXI trees inside the block are balanced to the same insertion delay at the registers
+that pass job settings and status between the two domains.
+
+3 Resets
+========
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous, active low and synchronized inside the
+block. Their minimum low times are given in the interface specification. The 32 core
+senders and the L2 receiver must share ``rst_core_n``, and the AXI4-Lite master must share
+``rst_axi_n``, because the block drops its handshakes in reset and a sender that holds a
+beat across a reset would shift every later beat of its port.
+
+4 Physical
+==========
+
+The block's signals use M1 to M7. M8 and M9 carry the power mesh, which is fed from a
+50 um bump array with VDD and VSS in a checkerboard. Each slice keeps a notch at its outer
+corner, 30% of the long edge by 40% of the short edge, for the cluster's mesh router. The
+notch is free of rows, pins and wires on every layer of the block, and the router may use
+M8 and M9 over it. Core ports sit on the north edge (clusters 4 to 7) and the south edge
+(clusters 0 to 3) over their slices, the L2 and AXI4-Lite ports on the east edge, and
+``clk_core``, ``rst_core_n`` and the test ports on the west edge.
+
+5 Test
+======
+
+In the scan modes ``test_mode`` is held at 1 for the whole test and ``scan_en`` selects
+shift or capture. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7
+scan flop has only an inverted output, so the data inverts at each flop of a chain, and the
+pattern generator must allow for it. The chain and phase definitions of the hand-off give
+each chain's segments, lengths and phases.
