@@ -27,3 +27,8 @@ source constraints/rdu_slice/reset.sdc
 # and the shift paths get hold repair. The sign-off modes hold it constant.
 set_input_delay {*}$outside -max [expr {0.5 * $slice_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# The enable settles within one cycle of the 5 ns test clock, so its setup
+# check spans four core periods. The hold check stays at the launch edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold  3 -from [get_ports scan_en]

@@ -12,5 +12,11 @@ set_max_delay -ignore_clock_latency $slice_period -from [get_ports rst_n]
 # rst_n has no clock relation to clk, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports rst_n]
 
+# In test modes the synchronizer is bypassed, and rst_n forces the
+# handshake outputs idle through logic alone. Such a path crosses the slice
+# and takes both port budgets, so it is bounded to two periods.
+set_max_delay -ignore_clock_latency [expr {2 * $slice_period}] \
+  -from [get_ports rst_n] -to [all_outputs]
+
 # test_mode is held by case analysis in every mode, so it has no timed path
 # and takes no bound here.

@@ -88,23 +88,25 @@ set_output_delay {*}$axi_clock -min 0    $axi_outputs
 # ---------------------------------------------------------------------------
 # Scan ports (clk_core)
 # ---------------------------------------------------------------------------
-# The chains carry no data while scan_en is low. Their ports are held to
-# the core clock with no outside delay, so they need no exception.
+# The chains carry no data while scan_en is low, but their ports are still
+# timed against the core clock. Half the core period is given outside, the
+# scan port budget of the sign-off configuration for this mode.
 set scan_inputs  [get_ports {scan_in}]
 set scan_outputs [get_ports {scan_out}]
+set scan_budget  [expr {$core_period / 2}]
 
-set_input_delay  {*}$core_clock -max 0 $scan_inputs
-set_input_delay  {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 0 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_input_delay  {*}$core_clock -max $scan_budget $scan_inputs
+set_input_delay  {*}$core_clock -min 0            $scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
+set_output_delay {*}$core_clock -min 0            $scan_outputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
-# The reset ports carry no outside delay, so their bounds below hold the
-# wire alone.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$axi_clock  0 [get_ports rst_axi_n]
+# The reset ports carry no outside delay and count from the clock source,
+# not from the tree, so their bounds below hold the wire alone.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_axi  0 [get_ports rst_axi_n]
 
 # rst_core_n is synchronized in the core domain, and each slice takes the
 # synchronized reset. Its wire to the synchronizer is bounded to one core

@@ -39,3 +39,25 @@ set place_density      0.60
 # ---------------------------------------------------------------------------
 set scan_chains        8
 set chain_balance      0.05
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffer       BUFx12_ASAP7_75t_L
+set bank_clock_buffer  BUFx16f_ASAP7_75t_L
+set bank_clock_lead    60.0
+set branch_tolerance   12.0
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+set setup_margin       10.0
+set hold_margin        10.0
+set hold_cells         {HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+set routing_adjustment 0.25
+set filler_cells       {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}

@@ -31,6 +31,18 @@ hierarchy -check -top $design
 # ---------------------------------------------------------------------------
 # No stock adder map: full and half adders from the kit are slow here.
 synth -top $design -flatten -run :fine
+
+# Synchronizer scopes, for the scan stitcher
+set sync_file [open $build_dir/1_synth.sync.txt w]
+foreach scope [tee -q -s result.string select -list t:\$scopeinfo] {
+  set cell [lindex [split $scope /] 1]
+  set module [rtlil::get_attr -string $design $cell module]
+  if {[regexp {^(rdu_reset_sync|rdu_sync)(\$|$)} $module -> kind]} {
+    puts $sync_file "$kind [join [rtlil::get_attr -string $design $cell hdlname] .]"
+  }
+}
+close $sync_file
+
 synth -top $design -run fine: -noabc
 
 # ---------------------------------------------------------------------------

@@ -42,6 +42,40 @@ utl::info FLW 140 "buffered one by one: $held_ports"
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# In the test modes column 3 and the AXI domain share phase 0 from the
+# clk_test port. The AXI mux goes beside the column 3 mux before the test
+# clock nets are buffered, so both take that phase over the same wire.
+set column_3_mux [$block findInst u_test_ctrl.u_column_mux_3.u_mux]
+set axi_mux [$block findInst u_test_ctrl.u_axi_mux.u_mux]
+if {$column_3_mux eq "NULL" || $axi_mux eq "NULL"} {
+  utl::error FLW 141 "the column 3 or AXI clock mux is missing"
+}
+lassign [$column_3_mux getLocation] mux_x mux_y
+$axi_mux setLocation [expr {$mux_x + [[$column_3_mux getMaster] getWidth]}] $mux_y
+
+# Timing-driven placement buffered clk_test toward the AXI mux where it was
+# placed first, 290 um east. Those buffers are taken out, so that repair
+# below buffers the net to the muxes where they now stand. The port buffer
+# stays.
+set test_clock_buffers {}
+set queue [list [[$block findBTerm clk_test] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match input* [$inst getName]]} {
+      lappend test_clock_buffers [$inst getName]
+    }
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $test_clock_buffers]} {
+  remove_buffers {*}$test_clock_buffers
+}
+utl::info FLW 142 "clk_test buffers taken out: [llength $test_clock_buffers]"
+
 # ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------

@@ -22,7 +22,7 @@ for layer in view.each_layer():
     if name.startswith(("M", "V")) and name != "M9":
         layer.visible = False
 
-width = 2000
+width = 1200
 box = view.cellview(0).cell.dbbox()
 height = int(width * box.height() / box.width())
 view.zoom_box(box)

@@ -75,3 +75,29 @@ set place_density      0.55
 # The spine nets fan out to slices up to 500 um apart, and the slice views
 # set no slew limit at their pins, so long wires are buffered by length.
 set max_wire_length    200
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffer       BUFx12_ASAP7_75t_L
+set delay_buffer       BUFx4_ASAP7_75t_L
+set balance_tolerance  8.0
+
+# Register skew inside the slice at SS, from its own clock tree report.
+# The slice view gives only its earliest and latest clock pins.
+set slice_register_skew 30.0
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+set setup_margin       10.0
+set hold_margin        5.0
+set hold_cells         {HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+set top_routing_layer  M7
+set routing_adjustment 0.25
+set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

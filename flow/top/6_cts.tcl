@@ -1,0 +1,346 @@
+# ============================================================================
+# 6_cts.tcl : sternway_rdu clock trees, balancing and timing repair
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/closure.tcl
+
+read_top_corners
+read_db $build_dir/5_scan.odb
+read_mode_sdc func
+set_top_parasitics
+set_cell_choices
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc mux_instance {column} {
+  global block
+  set name [expr {$column eq "axi" ? "u_test_ctrl.u_axi_mux.u_mux" : "u_test_ctrl.u_column_mux_$column.u_mux"}]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 170 "no clock mux $name"
+  }
+  return $inst
+}
+
+# ---------------------------------------------------------------------------
+# Clock muxes
+# ---------------------------------------------------------------------------
+# In the test modes the AXI domain and column 3 share phase 0 from the
+# clk_test port. The AXI mux sits beside the column 3 mux, so both take
+# that phase over the same wire.
+# The tree builder moves the muxes to their sinks, which took the AXI mux
+# 290 um east, so they are held where placement put them.
+set muxes [lmap column {0 1 2 3 axi} {mux_instance $column}]
+set mux_places {}
+foreach mux $muxes {
+  $mux setPlacementStatus FIRM
+  lappend mux_places [$mux getLocation]
+}
+set axi_mux [mux_instance axi]
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The builder takes the slices' insertion delay from their views, and
+# builds one tree behind each column mux and one behind the AXI mux.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach mux $muxes place $mux_places {
+  if {[$mux getLocation] ne $place} {
+    utl::error FLW 174 "[$mux getName] moved from $place to [$mux getLocation]"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+# The builder drives each slice clock pin over a long leaf wire, which left
+# 260 ps of slew at the pin. Every slice gets a buffer beside its pin.
+set slice_clock_buffers {}
+foreach pin [slice_clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name slice_clock_buffer -net_name slice_clock]
+  lappend slice_clock_buffers [get_full_name $buffer]
+}
+estimate_parasitics -placement
+write_clock_report $build_dir/6_cts.built.clock.rpt
+
+# ---------------------------------------------------------------------------
+# Tree queries
+# ---------------------------------------------------------------------------
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Whether a net leads to a slice clock pin through tree cells
+proc reaches_slice {net} {
+  global slice_master
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq $slice_master} {
+        return 1
+      }
+      if {[$master isSequential]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set slice_insertion_slow [slice_register_latency $::env(SLICE_LIB)]
+
+# Mean slow arrival of the top registers and the slice registers behind
+# each column, and of the AXI registers
+proc column_means {} {
+  global slice_insertion_slow
+  set groups [group_arrivals slow $slice_insertion_slow]
+  set means {}
+  dict for {group values} $groups {
+    dict set means $group [mean $values]
+  }
+  return $means
+}
+
+proc pin_arrival {inst_name pin_name} {
+  sta::worst_slack_cmd max
+  return [clock_pin_arrival [get_pins $inst_name/$pin_name] slow]
+}
+
+# Puts count delay buffers in series ahead of the given input pins, which
+# may lie on different nets. Returns the new buffer names.
+set delay_buffers {}
+proc add_delay {iterms count label} {
+  global delay_buffer delay_buffers dbu
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [lindex $iterms 0]
+    set box [$first getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name clock_delay_${label}_[llength $delay_buffers]
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    # insert_buffer appends a number to the names it is given.
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+    lappend delay_buffers [get_full_name $buffer]
+    lappend added [get_full_name $buffer]
+  }
+  estimate_parasitics -placement
+  return $added
+}
+
+# Delays pins until the measured arrival gains the wanted amount: one
+# buffer to learn its delay, the estimated rest, then single steps.
+proc delay_by {iterms wanted measure label} {
+  global balance_tolerance
+  if {$wanted <= $balance_tolerance} {
+    utl::info FLW 171 [format "%s: within %.1f ps" $label $wanted]
+    return 0
+  }
+  set before [eval $measure]
+  add_delay $iterms 1 $label
+  set step [expr {max(1.0, [eval $measure] - $before)}]
+  set rest [expr {int(round(($wanted - $step) / $step))}]
+  if {$rest > 0} {
+    add_delay $iterms $rest $label
+  }
+  set gained [expr {[eval $measure] - $before}]
+  set added [expr {1 + max(0, $rest)}]
+  while {$wanted - $gained > $balance_tolerance && $added < 60} {
+    add_delay $iterms 1 $label
+    set gained [expr {[eval $measure] - $before}]
+    incr added
+  }
+  utl::info FLW 171 [format "%s: %d delay buffers, %.1f ps of %.1f ps" $label $added $gained $wanted]
+  return $added
+}
+
+# ---------------------------------------------------------------------------
+# Slices against the top registers, per column
+# ---------------------------------------------------------------------------
+# Behind each column mux, the tree to the slices and the tree to the top
+# registers are brought to the same register arrival. The earlier side is
+# delayed at its own loads of the mux output net, so the balance holds in
+# every mode.
+# The tree's root buffers below the mux are shared, so the two sides are
+# told apart at the first net that fans out.
+proc split_net {net} {
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set mux [mux_instance $column]
+  set column_net [split_net [[$mux findITerm Y] getNet]]
+  set slice_side {}
+  set register_side {}
+  foreach iterm [$column_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      lappend slice_side $iterm
+      continue
+    }
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set output [$candidate getNet]
+      }
+    }
+    if {$output ne "" && $output ne "NULL" && [reaches_slice $output]} {
+      lappend slice_side $iterm
+    } else {
+      lappend register_side $iterm
+    }
+  }
+  set means [column_means]
+  set top    [dict get $means "top $column"]
+  set slices [dict get $means "slice registers $column"]
+  utl::info FLW 172 [format "column %d: top registers %.1f ps, slice registers %.1f ps, %d and %d loads" \
+    $column $top $slices [llength $register_side] [llength $slice_side]]
+  if {![llength $slice_side] || ![llength $register_side]} {
+    utl::error FLW 173 "column $column: the slices and top registers share one branch of the tree"
+  }
+  if {$top < $slices} {
+    delay_by $register_side [expr {$slices - $top}] \
+      "dict get \[column_means\] {top $column}" column_${column}_registers
+  } else {
+    delay_by $slice_side [expr {$top - $slices}] \
+      "dict get \[column_means\] {slice registers $column}" column_${column}_slices
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Columns against each other
+# ---------------------------------------------------------------------------
+# The core clock enters each column mux on B1, which only the functional
+# clock passes. The columns are brought to the latest one there.
+proc column_mean {column} {
+  set means [column_means]
+  return [mean [list [dict get $means "top $column"] [dict get $means "slice registers $column"]]]
+}
+
+set column_arrivals {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_arrivals [column_mean $column]
+}
+set latest [tcl::mathfunc::max {*}$column_arrivals]
+for {set column 0} {$column < 4} {incr column} {
+  set pin [[mux_instance $column] findITerm B1]
+  delay_by [list $pin] [expr {$latest - [lindex $column_arrivals $column]}] \
+    "column_mean $column" column_${column}_root
+}
+
+# ---------------------------------------------------------------------------
+# AXI clock
+# ---------------------------------------------------------------------------
+# clk_axi meets clk_core at the registers that pass job settings and
+# events. Behind the muxes, the AXI tree is first made as long as the
+# column 3 tree, which holds phase 0 together in the test modes. The rest
+# goes on the functional input of the AXI mux.
+proc tree_depth {column} {
+  set means [column_means]
+  set group [expr {$column eq "axi" ? "top axi" : "top $column"}]
+  set inst [[mux_instance $column] getName]
+  return [expr {[dict get $means $group] - [pin_arrival $inst Y]}]
+}
+
+set axi_net [[$axi_mux findITerm Y] getNet]
+set axi_loads {}
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_loads $iterm
+  }
+}
+delay_by $axi_loads [expr {[tree_depth 3] - [tree_depth axi]}] "tree_depth axi" axi_tree
+
+proc axi_offset {} {
+  set means [column_means]
+  return [expr {[dict get $means "top axi"] - [dict get $means "top 3"]}]
+}
+delay_by [list [$axi_mux findITerm B1]] [expr {-[axi_offset]}] \
+  {expr {[axi_offset]}} axi_root
+
+write_clock_report $build_dir/6_cts.balanced.clock.rpt
+
+# Repair leaves the balancing buffers alone. Their supplies are joined
+# first, as global_connect skips cells marked so.
+global_connect
+set_dont_touch [get_cells [concat $slice_clock_buffers $delay_buffers]]
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Timing repair, slow and fast corners
+# ---------------------------------------------------------------------------
+read_propagated_sdc func
+require_constrained 6_cts
+estimate_parasitics -placement
+
+set held_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $held_inputs
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 $held_inputs
+
+# SLVT is offered to setup repair alone, so it lands on failing paths only.
+unset_dont_use [get_lib_cells $slvt_cells]
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use [get_lib_cells $slvt_cells]
+
+# The platform bars the delay cells, which hold repair needs.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+
+detailed_placement
+check_placement -verbose
+global_connect
+require_connected_supplies
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+write_stage_reports 6_cts
+save_stage 6_cts
