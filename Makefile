@@ -52,3 +52,19 @@ doc-images:
 	test -f $(DOC_TOP_PICTURE)
 	mkdir -p doc/images
 	convert $(DOC_TOP_PICTURE) -resize 800x -colors 64 PNG8:doc/images/sternway_rdu.png
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Every level from RTL to GDS, then the sign-off command on each level and
+# the project's own scripts. The slice is judged whole before the top, which
+# takes the slice's run as its hardened block. It takes hours.
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice
+	$(SIGNOFF) run signoff/rdu_slice.toml
+
+signoff-top: top signoff-slice
+	$(SIGNOFF) run signoff/sternway_rdu.toml

@@ -54,3 +54,25 @@ folder.
      - .
      - 4,031
      - ``003-top-place.rst``
+   * - 004
+     - slice
+     - 5cd2943
+     - global route
+     - +6.3
+     - 0
+     - +7.8
+     - 0
+     - .
+     - 4,321
+     - ``004-slice-tree-route.rst``
+   * - 005
+     - top
+     - 5cd2943
+     - global route
+     - -75.4
+     - -128.5
+     - -25.1
+     - 0
+     - .
+     - 4,685
+     - ``005-top-tree-route.rst``

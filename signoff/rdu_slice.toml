@@ -6,7 +6,8 @@ design  = "designs/rdu_slice.json"
 
 [files]
 synth = "build/slice/1_synth.v"
-odb   = "build/slice/4_place.odb"
+odb   = "build/slice/7_final.odb"
+gds   = "build/slice/rdu_slice.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -7,7 +7,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/top/1_synth.v"
-odb   = "build/top/4_place.odb"
+odb   = "build/top/8_final.odb"
+gds   = "build/top/sternway_rdu.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -51,6 +52,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rdu_slice"
 lef  = "build/slice/rdu_slice.lef"
+gds  = "build/slice/rdu_slice.gds"
 lib  = { slow = "build/slice/rdu_slice_SS.lib", typical = "build/slice/rdu_slice_TT.lib", fast = "build/slice/rdu_slice_FF.lib" }
 
 # ---------------------------------------------------------------------------
