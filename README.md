@@ -14,45 +14,63 @@ in the spine between the rows.
 
 ## Targets and results
 
-The design is **not signed off**. No level has been through a whole `signoff` run yet.
-The table gives each target with the best measured figure, the run that made it and the
-commit of the sources. Runs are recorded in [runs/](runs/runs.rst).
+The design is **not signed off**. No level has been through a whole `signoff` run. The
+table gives each target with the latest measured figure, the run that made it and the
+commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
+are recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, dbc9bbb |
-| Bench runs on RTL | 12 pass | 12 of 12 | signoff `bench`, dbc9bbb |
-| Mutants | 26 of 30, 14 of 20 control | pass, 6 survivors | signoff `mutants`, dbc9bbb |
-| Slice cells at first synthesis | nearest 24,000 (LANES 1 or 2) | 29,320 at LANES 2, 18,557 at 1 | run 001, ee53d4d |
-| Placed WNS at SS, slice | at least -59 ps | +27 ps | run 002 |
-| Placed WNS at SS, top | at least -59 ps | open | run 003 |
-| Slice utilization of the L | 54% | 48.8% placed, 54.8% projected | run 002 |
-| Setup, hold, IR, DRC, LVS at both levels | sign-off | not run | |
+| Bench runs on RTL | all pass | 12 of 12 | signoff `bench`, 5cd2943 |
+| Mutants, both levels | 26 of 30, 14 of 20 control | pass, 6 survivors at the top | signoff `mutants`, 5cd2943 |
+| Slice cells at first synthesis | nearest 24,000 | 29,320 at LANES 2 (18,557 at 1) | run 001, ee53d4d |
+| Placed WNS, slice | at least -59 ps | +27.1 ps | run 002, ee53d4d |
+| Placed WNS, top | at least -59 ps | -16.8 ps | run 003, 6d7b41c |
+| Slice utilization of the L | 54% | 53.1% at global route | run 004, 5cd2943 |
+| Channels between slices | at most 12 um | 10.37 um | run 003, 6d7b41c |
+| Setup and hold, slice | met | +6.3 ps, hold +7.8 ps at global route | run 004, 5cd2943 |
+| Setup and hold, top | met | -75.4 ps, hold -25.1 ps at global route | run 005, 5cd2943 |
+| Skew, slice | 100 ps through the hierarchy | 31.4 ps inside the slice | run 004, 5cd2943 |
+| Skew, flat | 100 ps | 297 ps estimated, no parasitics (open) | run 005, 5cd2943 |
+| SLVT share | at most 28% | 0.38% slice, 0.32% top | runs 004, 005 |
+| Hold buffers | under 8% of cell area | 6.20% slice, 7.88% top | runs 004, 005 |
+| IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 003, 6d7b41c |
+| Scan chains | 8, balanced within 5% | 504 to 505 flops per slice chain | run 002, ee53d4d |
+| Sign-off timing, IR, DRC, LVS | SIGNOFF PASS at both levels | not run | |
 
 ## Status
 
 Closed: the specification ([doc/plan.rst](doc/plan.rst),
-[doc/interface.rst](doc/interface.rst)), the review table
+[doc/interface.rst](doc/interface.rst)), the integration notes
+([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference and Murphi models
-([model/](model/)), the RTL of both levels with LANES = 2, the self-checking testbench with
-mutants, and the slice placed at full size.
+([model/](model/)), the RTL of both levels with LANES = 2, the self-checking testbench
+with mutants in CI, the four-state reset check, and both levels placed at full size.
 
-Open: see the table above and `signoff/pending`.
+Open: detailed routing, GDS and the whole sign-off runs of both levels; the top's setup
+and hold after its clock tree; the flat skew through the hierarchy; the IR runs at both
+loads and corners; coverage in CI and the RTL freeze. The mutant survivors at the top are
+the test-clock muxes (scan is stitched only at layout), a bank clock inversion, the
+distance-2 stall compare (which the pipeline model shows unreachable from the ports), a
+rounding bit and a drain slot select.
 
 ## Building
 
-The tools are the ones installed on the build machine: the `signoff` sign-off command
-(the project's sign-off; only its SIGNOFF PASS counts), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian package `rumur`,
-which it installs when missing.
+The tools are those installed on the build machine: the `signoff` sign-off command (the
+project's sign-off; only its SIGNOFF PASS counts), Yosys with read_slang, OpenROAD,
+Verilator, Icarus Verilog, KLayout, ImageMagick, Python 3 and GNU make, with the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian
+package `rumur`, which it installs when missing.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check |
-| `make slice` | the slice from RTL to its views |
-| `make top` | the top through placement on the slice's views |
+| `make ci` | bench and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check (about 15 minutes) |
+| `make slice` | the slice from RTL to GDS and its views |
+| `make top` | the top from RTL to GDS on the slice's views |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own scripts |
+| `make own-checks` | scan shift simulation, flat timing, skew, SLVT share, hold buffers, channels |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
 Make `build/` a link to a folder outside the checkout before a long run. Every stage keeps
