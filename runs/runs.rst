@@ -76,3 +76,14 @@ folder.
      - .
      - 4,685
      - ``005-top-tree-route.rst``
+   * - 006
+     - top
+     - 5cd2943
+     - detailed route, stopped
+     - .
+     - .
+     - .
+     - 0
+     - 11,466 after pass 0
+     - 4,685
+     - ``006-top-detailed-route.rst``
