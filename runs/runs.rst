@@ -87,3 +87,14 @@ folder.
      - 11,466 after pass 0
      - 4,685
      - ``006-top-detailed-route.rst``
+   * - 007
+     - slice
+     - 56549ae
+     - sign-off, whole
+     - +10.8
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 4,321
+     - ``007-slice-signoff.rst``

@@ -87,3 +87,8 @@ top_supply_layer = "M7"
 what   = "unread_input"
 names  = ["xbr_flit[79]", "ctl_length[0]", "ctl_length[12]"]
 reason = "the receive side keeps its own turn count and needs no job-end flag; LENGTH is even and at most 4,096, so its lowest bit is 0 and bit 12 is implied by the 11-bit last index wrapping"
+
+[[allow]]
+what   = "constant_output"
+names  = ["drn_addr[0]", "xbs_flit[76]", "xbs_flit[77]"]
+reason = "a result beat always starts at an even word, and at two lanes every flit carries both lanes, so these bits are constant by design"

@@ -25,6 +25,11 @@ require_constrained 4_place
 # ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
+# Every port that switches meets a buffer beside its pin, so its load and
+# delay do not depend on the logic behind it. test_mode is held constant
+# and the clock port gets the tree's root buffer.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -200,7 +200,7 @@ $(SLICE_BUILD)/$(SLICE_DESIGN)_%.lib: $(SLICE_BUILD)/views.hash
 	$(call run_logged,$(SLICE_LOGS)/views_$*.log,$(SLICE_ENV) CORNER=$* \
 	  VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(OPENROAD) -no_init -exit flow/slice/views.tcl)
 
-# Both corners write the abstract and the netlist, so they run one after
+# Every corner writes the abstract and the netlist, so they run one after
 # the other.
 $(SLICE_BUILD)/$(SLICE_DESIGN).lef $(SLICE_BUILD)/$(SLICE_DESIGN).v: $(SLICE_BUILD)/$(SLICE_DESIGN)_SS.lib
 $(SLICE_BUILD)/$(SLICE_DESIGN)_TT.lib: | $(SLICE_BUILD)/$(SLICE_DESIGN)_SS.lib

@@ -14,9 +14,10 @@ in the spine between the rows.
 
 ## Targets and results
 
-The design is **not signed off**. No level has been through a whole `signoff` run. The
-table gives each target with the latest measured figure, the run that made it and the
-commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
+The design is **not signed off**. The slice has had one whole `signoff` run on its routed
+database, with SIGNOFF FAIL (run 007), and the top has not been routed. The table gives
+each target with the latest measured figure, the run that made it and the commit of its
+sources. Flow figures are at SS in functional mode unless stated. The runs
 are recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
@@ -29,15 +30,18 @@ are recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pendin
 | Placed WNS, top | at least -59 ps | -16.8 ps | run 003, 6d7b41c |
 | Slice utilization of the L | 54% | 53.1% at global route | run 004, 5cd2943 |
 | Channels between slices | at most 12 um | 10.37 um | run 003, 6d7b41c |
-| Setup and hold, slice | met | +6.3 ps, hold +7.8 ps at global route | run 004, 5cd2943 |
+| Setup and hold, slice, every mode and corner | met | setup +10.8 ps, hold +6.8 ps, sign-off | run 007, 56549ae |
 | Setup and hold, top | met | -75.4 ps, hold -25.1 ps at global route | run 005, 5cd2943 |
-| Skew, slice | 100 ps through the hierarchy | 31.4 ps inside the slice | run 004, 5cd2943 |
+| Skew, slice | 100 ps through the hierarchy | 28.0 ps inside the slice, sign-off | run 007, 56549ae |
+| Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 007, 56549ae |
+| DRC, LVS, routing, slice | clean | pass, 0 router violations | run 007, 56549ae |
+| IR drop, slice share | 0.4% at 1x load | 1.13% VDD, 1.31% VSS (open) | run 007, 56549ae |
 | Skew, flat | 100 ps | 297 ps estimated, no parasitics (open) | run 005, 5cd2943 |
 | SLVT share | at most 28% | 0.38% slice, 0.32% top | runs 004, 005 |
 | Hold buffers | under 8% of cell area | 6.20% slice, 7.88% top | runs 004, 005 |
 | IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 003, 6d7b41c |
 | Scan chains | 8, balanced within 5% | 504 to 505 flops per slice chain | run 002, ee53d4d |
-| Sign-off timing, IR, DRC, LVS | SIGNOFF PASS at both levels | not run | |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice FAIL (structure, electrical, sdc, ir, record), top not run | run 007 |
 
 ## Status
 
@@ -48,9 +52,10 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 ([model/](model/)), the RTL of both levels with LANES = 2, the self-checking testbench
 with mutants in CI, the four-state reset check, and both levels placed at full size.
 
-Open: detailed routing, GDS and the whole sign-off runs of both levels; the top's setup
-and hold after its clock tree; the flat skew through the hierarchy; the IR runs at both
-loads and corners; coverage in CI and the RTL freeze. The mutant survivors at the top are
+Open: the slice's input buffers, its IR drop over the bank cluster and its recorded
+figures; the top's detailed routing, setup and hold, GDS and whole sign-off run; the flat
+skew through the hierarchy; the IR runs at both loads and corners; coverage in CI and the
+RTL freeze. The mutant survivors at the top are
 the test-clock muxes (scan is stitched only at layout), a bank clock inversion, the
 distance-2 stall compare (which the pipeline model shows unreachable from the ports), a
 rounding bit and a drain slot select.
