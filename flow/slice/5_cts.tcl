@@ -41,8 +41,11 @@ foreach bank [bank_instances] {
 # ---------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
-
 set_propagated_clock [all_clocks]
+
+# The tree is legalized before its branches are measured. Measured at the
+# builder's own places, the balance was lost by 20 ps in legalization.
+detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -94,12 +97,12 @@ proc ungated_tree_nets {root} {
   return $nets
 }
 
-proc net_arrival {net} {
+proc net_arrival {net {corner slow}} {
   set driver [driver_of $net]
   if {$driver eq ""} {
     return 0.0
   }
-  return [clock_pin_arrival [get_pins [$driver getName]] slow]
+  return [clock_pin_arrival [get_pins [$driver getName]] $corner]
 }
 
 proc pins_arrival {names {corner slow}} {
@@ -116,13 +119,14 @@ proc pins_arrival {names {corner slow}} {
 }
 
 # Moves clock input pins to the net of the ungated tree where the pins that
-# measure names arrive closest to target. The delay from the tap to those
-# pins is estimated first and then measured on each try.
-proc retap {inputs measure target stage_delay} {
-  global clock_port_net branch_tolerance
+# measure names arrive within tolerance of target at one corner, or else
+# closest to it. The delay from the tap to those pins is estimated first
+# and then measured on each try.
+proc retap {inputs measure corner target tolerance stage_delay} {
+  global clock_port_net
   set candidates {}
   foreach net [ungated_tree_nets $clock_port_net] {
-    lappend candidates [list $net [net_arrival $net]]
+    lappend candidates [list $net [net_arrival $net $corner]]
   }
   set tried {}
   for {set try 0} {$try < 5} {incr try} {
@@ -138,14 +142,14 @@ proc retap {inputs measure target stage_delay} {
     }
     lassign $best net arrival
     connect_inputs $inputs $net
-    set reached [pins_arrival $measure]
+    set reached [pins_arrival $measure $corner]
     dict set tried $net [expr {abs($reached - $target)}]
     set stage_delay [expr {$reached - $arrival}]
-    if {abs($reached - $target) <= $branch_tolerance} break
+    if {abs($reached - $target) <= $tolerance} break
   }
   set net [lindex [lsort -real -stride 2 -index 1 $tried] 0]
   connect_inputs $inputs $net
-  return [list $net [pins_arrival $measure]]
+  return [list $net [pins_arrival $measure $corner]]
 }
 
 proc connect_inputs {inputs net} {
@@ -169,15 +173,60 @@ foreach pin [sta::all_registers -clock_pins] {
   dict lappend members [gate_above [sta::sta_to_db_pin $pin]] $name
 }
 
-proc branch_arrivals {} {
+proc branch_arrivals {{corner slow}} {
   global members
   set means {}
   dict for {gate names} $members {
-    dict set means $gate [pins_arrival $names]
+    dict set means $gate [pins_arrival $names $corner]
   }
   return $means
 }
 
+# ---------------------------------------------------------------------------
+# Bank clocks
+# ---------------------------------------------------------------------------
+# The banks are hung on the tree before the branches are balanced, as their
+# buffers load the trunk net that they tap and delay every branch below it.
+# Each bank clock pin loads 25 fF, so every bank gets a buffer of its own
+# beside its two clock pins.
+set bank_buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
+set bank_buffers {}
+foreach {read_clock write_clock} $bank_clock_pins {
+  set x 0
+  set y 0
+  foreach iterm [list $read_clock $write_clock] {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 4}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 4}]
+  }
+  set index [llength $bank_buffers]
+  set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block bank_clock_$index]
+  $net setSigType CLOCK
+  odb::dbITerm_connect [$buffer findITerm Y] $net
+  odb::dbITerm_connect $read_clock $net
+  odb::dbITerm_connect $write_clock $net
+  lappend bank_buffers $buffer
+}
+detailed_placement
+
+# The banks take the tap that brings them nearest their lead at the fast
+# corner, where their 50 ps input hold binds. Their wire does not speed up
+# with the cells, so a lead set at SS shrank to 12 ps at FF. The lead is
+# taken from the latest branch, where the balance below brings them all.
+set bank_target [expr {[tcl::mathfunc::max {*}[dict values [branch_arrivals fast]]] - \
+  $bank_clock_lead}]
+set bank_pin_names [lmap iterm $bank_clock_pins {$iterm getName}]
+lassign [retap [lmap buffer $bank_buffers {$buffer findITerm A}] $bank_pin_names fast \
+  $bank_target 5.0 25.0] tap_net bank_mean
+utl::info FLW 64 [format "banks on %s: %.1f ps, target %.1f ps" \
+  [$tap_net getName] $bank_mean $bank_target]
+
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
 # The builder balances the gated branches against the ungated registers in
 # steps of about 20 ps and misjudges a gate's own delay, which left 50 ps
 # between branches. Every branch is brought to the latest one by buffers
@@ -206,6 +255,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       -buffer_name $name -net_name ${name}_net
     lappend branch_buffers $name
   }
+  detailed_placement
   estimate_parasitics -placement
   set previous $means
   set means [branch_arrivals]
@@ -217,51 +267,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 utl::info FLW 63 "gated branches: [llength $branch_buffers] delay buffers"
 
-# ---------------------------------------------------------------------------
-# Bank clocks
-# ---------------------------------------------------------------------------
-# Each bank clock pin loads 25 fF, so every bank gets a buffer of its own
-# beside its two clock pins.
-set bank_buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
-set bank_buffers {}
-foreach {read_clock write_clock} $bank_clock_pins {
-  set x 0
-  set y 0
-  foreach iterm [list $read_clock $write_clock] {
-    set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 4}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 4}]
-  }
-  set bank_name [[$read_clock getInst] getName]
-  set index [llength $bank_buffers]
-  set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block bank_clock_$index]
-  $net setSigType CLOCK
-  odb::dbITerm_connect [$buffer findITerm Y] $net
-  odb::dbITerm_connect $read_clock $net
-  odb::dbITerm_connect $write_clock $net
-  lappend bank_buffers $buffer
-}
-
-# The banks take the tap that brings them nearest their lead on the
-# register mean.
-set register_mean [mean [dict values [register_arrivals slow]]]
-set bank_target [expr {$register_mean - $bank_clock_lead}]
-set bank_pin_names [lmap iterm $bank_clock_pins {$iterm getName}]
-lassign [retap [lmap buffer $bank_buffers {$buffer findITerm A}] $bank_pin_names \
-  $bank_target 40.0] tap_net bank_mean
-utl::info FLW 64 [format "banks on %s: %.1f ps, target %.1f ps" \
-  [$tap_net getName] $bank_mean $bank_target]
-
 # Repair must leave the hand-made parts of the tree alone. Their supplies
 # are joined first, as global_connect skips cells marked so.
 global_connect
 set_dont_touch [get_cells [concat $branch_buffers [lmap buffer $bank_buffers {$buffer getName}]]]
-
-detailed_placement
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Timing repair, slow and fast corners

@@ -24,10 +24,12 @@ proc read_repair_corners {} {
 }
 
 # The platform's clock wire is 51 ohm/um. The tree is routed on M4 to M6,
-# so the clock estimate takes the M5 values.
+# so the clock estimate takes M5's resistance, with the capacitance that
+# matches the extracted slice (see settings).
 proc set_repair_parasitics {} {
+  global clock_wire_rc
   set_wire_parasitics
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock {*}$clock_wire_rc
 }
 
 # The mode SDC once more, with port budgets against the built tree

@@ -46,8 +46,13 @@ set chain_balance      0.05
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffer       BUFx12_ASAP7_75t_L
 set bank_clock_buffer  BUFx16f_ASAP7_75t_L
-set bank_clock_lead    60.0
+set bank_clock_lead    35.0
 set branch_tolerance   12.0
+
+# Clock wire estimate in kohm/um and fF/um. With M5's own capacitance the
+# branch arrivals read 15 to 31 ps later than on the extracted slice, which
+# undid the branch balance. This capacitance reads them within 7 ps.
+set clock_wire_rc      {-resistance 0.0193 -capacitance 0.123}
 
 # ---------------------------------------------------------------------------
 # Timing repair
