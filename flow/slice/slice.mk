@@ -61,7 +61,7 @@ slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 # 3 Power grid
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(SLICE_BUILD)/3_pdn.hash, \
-  $(SLICE_BUILD)/2_floorplan.odb flow/slice/3_pdn.tcl $(SLICE_SETTINGS) $(COMMON_TCL), \
+  $(SLICE_BUILD)/2_floorplan.odb flow/slice/3_pdn.tcl flow/slice/pdn_grid.tcl $(SLICE_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(THREADS)))
 
 $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.hash
