@@ -54,7 +54,8 @@ M8 and M9 over it. Core ports sit on the north edge (clusters 4 to 7) and the so
 ======
 
 In the scan modes ``test_mode`` is held at 1 for the whole test and ``scan_en`` selects
-shift or capture. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7
+shift or capture. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and
+``scan_out`` is held at 0 while ``test_mode`` is 0, so it has no functional timing. The ASAP7
 scan flop has only an inverted output, so the data inverts at each flop of a chain, and the
 pattern generator must allow for it. The chain and phase definitions of the hand-off give
 each chain's segments, lengths and phases.

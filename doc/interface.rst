@@ -108,7 +108,7 @@ clk_test_q          in     1      .           test clock, 1.25 ns after clk_test
 test_mode           in     1      static      1 in the scan modes
 scan_en             in     1      clk_test    1 while scan chains shift
 scan_in             in     8      clk_test    scan chain inputs
-scan_out            out    8      clk_test    scan chain outputs
+scan_out            out    8      clk_test    scan chain outputs, 0 while test_mode is 0
 ==================  =====  =====  ==========  ===============================================
 
 The AXI4-Lite port has no AxPROT signals, since the registers have a single privilege level.

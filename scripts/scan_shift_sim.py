@@ -310,11 +310,26 @@ class Connectivity:
             if driver is None:
                 return None, net, inversions
             instance, pin = driver
+            if instance is not None and self.masters[instance].startswith("AND2"):
+                # The gate that holds scan_out low outside the test modes
+                # passes the input whose partner is test_mode.
+                data = self.test_mode_gated_input(instance)
+                if data is None:
+                    return instance, pin, inversions
+                net = self.pin_net(instance, data)
+                continue
             if instance is None or not is_repeater(self.masters[instance]):
                 return instance, pin, inversions
             inversions += is_inverter(self.masters[instance])
             net = self.pin_net(instance, "A")
         raise CheckError(f"{self.module.name}: repeater loop at {net}")
+
+    def test_mode_gated_input(self, instance):
+        for data, select in (("A", "B"), ("B", "A")):
+            source, pin, inversions = self.trace_back(self.pin_net(instance, select))
+            if source is None and pin == "test_mode" and inversions % 2 == 0:
+                return data
+        return None
 
     def clock_source(self, net, clock_ports):
         """Test clock port and inversions behind a register clock pin."""

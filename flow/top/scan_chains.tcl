@@ -42,6 +42,31 @@ set slice_first_stages [first_stages $::env(SLICE_SYNC)]
 # The next scan element on a net: a scan flop's SI, a slice's scan_in bit,
 # or a scan output port, searched through buffers and inverters, which
 # are counted.
+# True where the other input of a two-input AND gate comes from the
+# test_mode port, directly or through buffers.
+proc gated_by_test_mode {inst pin} {
+  set other [dict get {A B B A} $pin]
+  set net [[$inst findITerm $other] getNet]
+  for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc next_element {net} {
   set queue [list [list $net 0]]
   set seen {}
@@ -71,7 +96,11 @@ proc next_element {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      # Buffers and inverters pass the chain, and so does the AND gate that
+      # holds scan_out low outside the test modes.
+      set pin [[$iterm getMTerm] getName]
+      if {([regexp {^(BUF|HB|INV)} $master] && $pin eq "A") || \
+          ([regexp {^AND2} $master] && [gated_by_test_mode $inst $pin])} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue [list $output [expr {$inversions + [string match INV* $master]}]]

@@ -361,8 +361,11 @@ module sternway_rdu #(
     .ctl_error  (slice_error[7])
   );
 
-  // The top's own scan segments are stitched in by the flow
-  assign scan_out = scan_slice_7;
+  // The top's own scan segments are stitched in by the flow. The chains
+  // return to the west edge on a wire from column 3, so scan_out is held
+  // low outside the test modes: the return wire then carries no functional
+  // path, and the tester pins stay quiet in functional mode.
+  assign scan_out = scan_slice_7 & {8{test_mode}};
 
   // ---------------------------------------------------------------------------
   // Crossbar
