@@ -20,7 +20,9 @@ set_cell_choices
 # M8 and M9 carry the supply mesh alone. The trees keep to M4 and above,
 # where the clock wire estimate was made.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ---------------------------------------------------------------------------
 # Global routing

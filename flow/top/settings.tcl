@@ -99,5 +99,9 @@ set hold_cells         {HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 # Routing and fill
 # ---------------------------------------------------------------------------
 set top_routing_layer  M7
-set routing_adjustment 0.25
+# Share of each layer's tracks that the global router keeps back. The first
+# detailed route of the top left most of its markers on M2, which the
+# global route had filled to 20% in the spine against 10% on M3 (run 006),
+# so M2 keeps half its tracks back and M3 a third.
+set routing_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
