@@ -7,9 +7,9 @@
 CHECK_SLICE_ODB     ?= build/slice/7_final.odb
 CHECK_SLICE_NETLIST ?= build/slice/rdu_slice.v
 CHECK_SLICE_SPEF    ?= build/slice/rdu_slice_{corner}.spef
-CHECK_TOP_ODB       ?= build/top/7_final.odb
-CHECK_TOP_NETLIST   ?= build/top/sternway_rdu.v
-CHECK_TOP_SPEF      ?= build/top/sternway_rdu_{corner}.spef
+CHECK_TOP_ODB       ?= build/top/8_final.odb
+CHECK_TOP_NETLIST   ?= build/top/8_final.v
+CHECK_TOP_SPEF      ?= build/top/8_final.spef
 
 CHECK_FLAT_VIEWS := --slice-netlist $(CHECK_SLICE_NETLIST) --slice-spef '$(CHECK_SLICE_SPEF)' \
   --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)'

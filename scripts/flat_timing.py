@@ -135,8 +135,8 @@ def add_arguments(parser):
     parser.add_argument("--slice-netlist", default="build/slice/rdu_slice.v")
     parser.add_argument("--slice-spef", default="build/slice/rdu_slice_{corner}.spef",
                         help="SPEF of the slice, {corner} is SS or FF")
-    parser.add_argument("--top-netlist", default="build/top/sternway_rdu.v")
-    parser.add_argument("--top-spef", default="build/top/sternway_rdu_{corner}.spef")
+    parser.add_argument("--top-netlist", default="build/top/8_final.v")
+    parser.add_argument("--top-spef", default="build/top/8_final.spef")
     parser.add_argument("--work", help="scratch folder (default build/checks/NAME_LEVEL)")
 
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # sternway_rdu.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/sternway_rdu.limits.toml"
+include = ["signoff/sternway_rdu.limits.toml", "signoff/sternway_rdu.sources.toml"]
 design  = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 

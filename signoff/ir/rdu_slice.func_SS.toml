@@ -1,0 +1,12 @@
+# ============================================================================
+# rdu_slice.func_SS.toml : static IR drop variant of rdu_slice
+# ============================================================================
+# Run with: signoff run signoff/ir/rdu_slice.func_SS.toml --only power,ir
+# The func load at the SS corner. The whole run judges the
+# functional load at the typical corner.
+include = "signoff/rdu_slice.toml"
+
+[power]
+mode     = "func"
+corner   = "SS"
+workload = "test=workload"

@@ -1,0 +1,12 @@
+# ============================================================================
+# sternway_rdu.shift_FF.toml : static IR drop variant of sternway_rdu
+# ============================================================================
+# Run with: signoff run signoff/ir/sternway_rdu.shift_FF.toml --only power,ir
+# The shift load at the FF corner. The whole run judges the
+# functional load at the typical corner.
+include = "signoff/sternway_rdu.toml"
+
+[power]
+mode     = "shift"
+corner   = "FF"
+workload = "test=shift"
