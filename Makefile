@@ -21,13 +21,24 @@ include flow/slice/slice.mk
 # Function checks of both levels, the slice flow through placement with its
 # floorplan check and early sign-off, the top's early sign-off on its
 # synthesized netlist, and the four-state reset check.
-.PHONY: ci ci-function ci-xcheck ci-top-early
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early
 
-ci: ci-function slice-ci ci-top-early ci-xcheck
+# The four parts are independent and run side by side; the flow part runs
+# its slice placement before the top's early check, which reads it.
+ci:
+	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-flow ci-xcheck
 
-ci-function:
-	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-rdu_slice
-	$(SIGNOFF) run signoff/sternway_rdu.toml --only lock,design,bench,mutants --out build/signoff/ci-sternway_rdu
+ci-function-slice:
+	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-rdu_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/sternway_rdu.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-sternway_rdu
+
+ci-flow:
+	$(MAKE) --no-print-directory slice-ci
+	$(MAKE) --no-print-directory ci-top-early
 
 # CI places only the slice, so the top is synthesized on the placed slice's
 # views and judged early on its netlist.
@@ -59,12 +70,24 @@ doc-images:
 # Every level from RTL to GDS, then the sign-off command on each level and
 # the project's own scripts. The slice is judged whole before the top, which
 # takes the slice's run as its hardened block. It takes hours.
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-ir
 
-signoff: signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top signoff-ir own-checks
 
 signoff-slice: slice
 	$(SIGNOFF) run signoff/rdu_slice.toml
 
-signoff-top: top signoff-slice
+signoff-top: top top-sources signoff-slice
 	$(SIGNOFF) run signoff/sternway_rdu.toml
+
+# Static drop at the functional and the shift load, each at the slow and the
+# fast corner, on both levels. Every variant runs even after one fails.
+IR_VARIANTS := $(basename $(notdir $(wildcard signoff/ir/*.toml)))
+
+signoff-ir: signoff-slice signoff-top
+	status=0; \
+	  for variant in $(IR_VARIANTS); do \
+	    $(SIGNOFF) run signoff/ir/$$variant.toml --only power,ir \
+	      --out build/signoff/ir-$$variant || status=1; \
+	  done; \
+	  exit $$status
