@@ -41,7 +41,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-groute top-route top-final top-reports top-gds top-image top-early top-clean
+        top-groute top-route top-eco top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -195,11 +195,32 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.hash
 
 top-route: $(TOP_BUILD)/7_route.odb
 
+# Parasitics of the routed top, in a session of their own
+$(eval $(call content_stamp,$(TOP_BUILD)/7_extract.hash, \
+  $(TOP_BUILD)/7_route.odb flow/top/7_extract.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS)))
+
+$(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_extract.hash
+	$(call run_logged,$(TOP_LOGS)/7_extract.log,$(TOP_ENV) \
+	  $(OPENROAD) -no_init -exit flow/top/7_extract.tcl)
+
+# Timing ECO on the routed top; without a miss it passes the database on.
+$(eval $(call content_stamp,$(TOP_BUILD)/7_eco.hash, \
+  $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+  flow/top/7_eco.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
+	$(call run_logged,$(TOP_LOGS)/7_eco.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  $(OPENROAD) -no_init -exit flow/top/7_eco.tcl)
+
+top-eco: $(TOP_BUILD)/7_eco.odb
+
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_route.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_eco.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash

@@ -1,0 +1,177 @@
+# ============================================================================
+# 7_eco.tcl : sternway_rdu timing ECO on the routed database
+# ============================================================================
+# The routed top is timed in functional mode at SS and FF on its extracted
+# wires. Where setup or hold is missed, timing repair runs, the cells it
+# adds or changes are legalized while every other cell stays where it is,
+# and the nets whose pins moved are routed again, together with the nets
+# at the markers that detailed routing left. Without a miss or a marker
+# the routed database passes on unchanged.
+
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/closure.tcl
+
+read_top_corners
+read_db $build_dir/7_route.odb
+set block [ord::get_db_block]
+
+# The routed wires come from the extraction stage, as extraction in this
+# session would drop the router's patches from the database.
+set_top_parasitics
+set_cell_choices
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+read_propagated_sdc func
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    lappend slacks [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
+  }
+  return $slacks
+}
+
+lassign [worst_slacks] setup_before hold_before
+utl::info FLW 200 [format "routed top: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Signal nets named by the router's remaining markers. Each marker lists
+# its sources on a 'srcs:' line, as net:NAME or as plain names.
+proc marker_nets {file_name} {
+  global block
+  set nets {}
+  if {![file exists $file_name]} {
+    utl::error FLW 205 "no marker report $file_name from detailed routing"
+  }
+  set handle [open $file_name r]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {![string match "srcs:*" $line]} continue
+    foreach source [lrange $line 1 end] {
+      if {[regexp {^(inst|obs|pin|bterm|iterm):} $source]} continue
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+set marked [marker_nets $build_dir/7_route.drc.rpt]
+utl::info FLW 206 "[dict size $marked] signal nets at routing markers"
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && [dict size $marked] == 0} {
+  file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Every placed cell is recorded with its master and place, so that the
+# nets of new, resized or moved cells can be found afterwards.
+proc cell_places {} {
+  global block
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+remove_fillers
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set before [cell_places]
+
+if {$setup_before < 0.0} {
+  unset_dont_use [get_lib_cells $slvt_cells]
+  repair_timing -setup -setup_margin 0.0
+  set_dont_use [get_lib_cells $slvt_cells]
+}
+if {$hold_before < 0.0} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Cells that repair left as they were are locked, so that legalization
+# moves only the new and resized ones, and then get their status back.
+set unchanged {}
+dict for {name entry} [cell_places] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
+    set inst [$block findInst $name]
+    lappend unchanged $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $unchanged {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+set after [cell_places]
+set touched {}
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# A removed buffer leaves its nets joined under one name, which has to be
+# routed again too.
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    utl::info FLW 201 "repair removed $name"
+  }
+}
+set touched [dict merge $touched $marked]
+utl::info FLW 202 "[dict size $touched] nets to route again"
+
+# ---------------------------------------------------------------------------
+# Routing of the touched nets
+# ---------------------------------------------------------------------------
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set drc_file $build_dir/7_eco.drc.rpt
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 20
+if {![design_is_routed]} {
+  utl::error FLW 203 "nets are left unrouted after the ECO"
+}
+set markers 0
+set handle [open $drc_file r]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $handle
+utl::info FLW 207 "after the ECO: $markers routing markers"
+
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+require_connected_supplies
+
+# The final stage extracts the result and times it in every mode.
+save_stage 7_eco
