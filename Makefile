@@ -59,10 +59,14 @@ ci-xcheck:
 DOC_TOP_PICTURE ?= $(TOP_BUILD)/4_place.png
 
 .PHONY: doc-images
+DOC_SLICE_PICTURE ?= $(SLICE_BUILD)/rdu_slice.png
+
 doc-images:
 	test -f $(DOC_TOP_PICTURE)
+	test -f $(DOC_SLICE_PICTURE)
 	mkdir -p doc/images
 	convert $(DOC_TOP_PICTURE) -resize 800x -colors 64 PNG8:doc/images/sternway_rdu.png
+	convert $(DOC_SLICE_PICTURE) -resize 600x -colors 64 PNG8:doc/images/rdu_slice.png
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -98,3 +98,25 @@ folder.
      - 0 (router)
      - 4,321
      - ``007-slice-signoff.rst``
+   * - 008
+     - slice
+     - 9bbc94c
+     - grid rebuilt on copies of the routed slice, ``power,ir`` only
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - ``008-slice-grid.rst``
+   * - 009
+     - slice
+     - 627af95
+     - sign-off, whole, recorded
+     - +39.1
+     - 0
+     - +6.1
+     - 0
+     - 0 (router)
+     - 4,344
+     - ``009-slice-signoff.rst``
