@@ -42,10 +42,8 @@ utl::info FLW 193 "detailed routing: $violations violations, left to the ECO sta
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-# Plain fillers only: decaps placed after routing can break spacing to the
-# wires, and every row must be filled for the well checks.
-filler_placement $filler_cells
-check_placement -verbose
+source flow/top/fill.tcl
+fill_rows
 
 global_connect
 require_connected_supplies

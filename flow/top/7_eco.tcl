@@ -168,8 +168,8 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 207 "after the ECO: $markers routing markers"
 
-filler_placement $filler_cells
-check_placement -verbose
+source flow/top/fill.tcl
+fill_rows
 global_connect
 require_connected_supplies
 

@@ -8,7 +8,7 @@ TOP_LOGS      := $(TOP_BUILD)/logs
 TOP_PERIOD_PS ?= 1176
 TOP_THREADS   := 4
 # Detailed routing is most of the top's run time and scales with threads.
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 KLAYOUT       ?= klayout
 
 # The top's own RTL: the design description without the slice, which the
@@ -186,7 +186,7 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/7_groute.hash
 top-groute: $(TOP_BUILD)/7_groute.odb
 
 $(eval $(call content_stamp,$(TOP_BUILD)/7_route.hash, \
-  $(TOP_BUILD)/7_groute.odb flow/top/7_droute.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_groute.odb flow/top/7_droute.tcl flow/top/fill.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_ROUTE_THREADS)))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.hash
@@ -207,7 +207,7 @@ $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_extract.hash
 # Timing ECO on the routed top; without a miss it passes the database on.
 $(eval $(call content_stamp,$(TOP_BUILD)/7_eco.hash, \
   $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
-  flow/top/7_eco.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
+  flow/top/7_eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_ROUTE_THREADS)))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
