@@ -82,13 +82,16 @@ fix.
      - medium
      - The outline is sized from the expected final area and re-derived after the first
        synthesis.
-     - ``scripts/check_floorplan.py`` on the placed layout; final layout due in the first
-       full pass.
+     - ``scripts/check_floorplan.py`` on the placed layout: projected final utilization
+       55.5% in the 50 to 58% window. Closed by run 009: the routed slice holds 4,344 um2
+       of cells and routed with no marker.
    * - R10
      - Four banks north of the notch left two 1.8 um channels for 420 pin escapes.
      - medium
      - The bank block starts about 20 um west of the notch, with two 10 um channels.
      - Floorplan picture and ``scripts/check_floorplan.py`` (macro positions, orientation).
+       Closed by run 009: banks at x = 75.87, 94.23, 102.60 and 120.96 um in mirrored
+       pairs, and the slice routed with no marker and passed sign-off ``routing``.
    * - R11
      - The core pin count was 4,544, not 4,512.
      - low

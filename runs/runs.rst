@@ -7,6 +7,12 @@ the slow corner (SS, 5% OCV, locked uncertainty) in functional mode, and hold at
 worse corner. Placed figures use ideal clocks. A run number names its record in this
 folder.
 
+RTL freeze: the RTL is frozen at commit 3a1fc5b, whose last change held ``scan_out`` low
+outside the test modes after the top's placement (run 010) showed the chains' return wire
+missing its functional budget. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit. CI runs bench, coverage and mutants on both
+levels from the freeze on.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,3 +126,14 @@ folder.
      - 0 (router)
      - 4,344
      - ``009-slice-signoff.rst``
+   * - 010
+     - top
+     - afab4fe
+     - detailed route (trial, not saved)
+     - -28.2 (global route)
+     - -55.1
+     - +0.3
+     - 0
+     - 0 (router)
+     - 4,630
+     - ``010-top-trial.rst``
