@@ -10,38 +10,46 @@ with full scan on four staggered shift phases.
 
 The picture shows the placed top (run 003): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green)
-in the spine between the rows.
+in the spine between the rows. Below is the routed slice of run 009, with the notch at the
+south-east corner and the four banks north of it.
+
+![Routed rdu_slice](doc/images/rdu_slice.png)
 
 ## Targets and results
 
-The design is **not signed off**. The slice has had one whole `signoff` run on its routed
-database, with SIGNOFF FAIL (run 007), and the top has not been routed. The table gives
-each target with the latest measured figure, the run that made it and the commit of its
-sources. Flow figures are at SS in functional mode unless stated. The runs
-are recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
+The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
+627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
+`signoff/pending`. The top is routed in run 011; its results are given below as far as
+they were run. The table gives each target with the latest measured figure, the run that
+made it and the commit of its sources. Flow figures are at SS in functional mode unless
+stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, dbc9bbb |
-| Bench runs on RTL | all pass | 12 of 12 | signoff `bench`, 5cd2943 |
-| Mutants, both levels | 26 of 30, 14 of 20 control | pass, 6 survivors at the top | signoff `mutants`, 5cd2943 |
-| Slice cells at first synthesis | nearest 24,000 | 29,320 at LANES 2 (18,557 at 1) | run 001, ee53d4d |
-| Placed WNS, slice | at least -59 ps | +27.1 ps | run 002, ee53d4d |
-| Placed WNS, top | at least -59 ps | -16.8 ps | run 003, 6d7b41c |
-| Slice utilization of the L | 54% | 53.1% at global route | run 004, 5cd2943 |
-| Channels between slices | at most 12 um | 10.37 um | run 003, 6d7b41c |
-| Setup and hold, slice, every mode and corner | met | setup +10.8 ps, hold +6.8 ps, sign-off | run 007, 56549ae |
-| Setup and hold, top | met | -75.4 ps, hold -25.1 ps at global route | run 005, 5cd2943 |
-| Skew, slice | 100 ps through the hierarchy | 28.0 ps inside the slice, sign-off | run 007, 56549ae |
-| Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 007, 56549ae |
-| DRC, LVS, routing, slice | clean | pass, 0 router violations | run 007, 56549ae |
-| IR drop, slice share | 0.4% at 1x load | 1.13% VDD, 1.31% VSS (open) | run 007, 56549ae |
-| Skew, flat | 100 ps | 297 ps estimated, no parasitics (open) | run 005, 5cd2943 |
-| SLVT share | at most 28% | 0.38% slice, 0.32% top | runs 004, 005 |
-| Hold buffers | under 8% of cell area | 6.20% slice, 7.88% top | runs 004, 005 |
-| IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 003, 6d7b41c |
-| Scan chains | 8, balanced within 5% | 504 to 505 flops per slice chain | run 002, ee53d4d |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice FAIL (structure, electrical, sdc, ir, record), top not run | run 007 |
+| Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, 627af95 |
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL, synthesized and final slice netlists | run 009, 627af95 |
+| Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 009, 627af95 |
+| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top pass in CI | run 009; CI, e907f6f |
+| Slice cells at first synthesis | nearest 24,000 | 29,316 at LANES 2 (18,557 at 1) | run 009; run 001 |
+| Setup and hold, slice, every mode and corner | met | setup +39.1 ps, hold +6.1 ps (FF), sign-off | run 009, 627af95 |
+| Skew, slice | 100 ps through the hierarchy | 30.6 ps inside the slice at SS (flow) | run 009, 627af95 |
+| DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 009, 627af95 |
+| IR drop, slice share | 0.4% at 1x load | func TT 0.52% VDD, 0.58% VSS; func SS 0.52%, 0.58%; shift SS 0.19%, 0.20% (open) | run 009; `signoff/ir`, 627af95 |
+| SLVT share, slice | at most 28% | 0.49% | run 009, 627af95 |
+| Hold buffers, slice | under 8% of cell area | 5.23% | run 009, 627af95 |
+| Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
+| Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
+| Placed WNS, top | at least -59 ps | -8.1 ps | run 011, 3a31aa5 |
+| Setup and hold, top | met | +10.5 ps, hold -4.2 ps (FF) at global route | run 011, 3a31aa5 |
+| Hold buffers, top | under 8% of cell area | 8.08% at global route (open) | run 011, 3a31aa5 |
+| IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 011, 3a31aa5 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top not yet run | run 009 |
+
+The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
+workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
+banks' share. The limit at the simulated load is 2.4% per rail, split 2.0% at the top and
+0.4% in the slice ([doc/plan.rst](doc/plan.rst), section 6.3).
 
 ## Status
 
@@ -49,16 +57,17 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the integration notes
 ([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference and Murphi models
-([model/](model/)), the RTL of both levels with LANES = 2, the self-checking testbench
-with mutants in CI, the four-state reset check, and both levels placed at full size.
+([model/](model/)), the RTL of both levels with LANES = 2, frozen at commit 3a1fc5b, the
+self-checking testbench with coverage and mutants in CI, the four-state reset check, and
+the slice from RTL to GDS, views and a recorded sign-off run.
 
-Open: the slice's input buffers, its IR drop over the bank cluster and its recorded
-figures; the top's detailed routing, setup and hold, GDS and whole sign-off run; the flat
-skew through the hierarchy; the IR runs at both loads and corners; coverage in CI and the
-RTL freeze. The mutant survivors at the top are
-the test-clock muxes (scan is stitched only at layout), a bank clock inversion, the
-distance-2 stall compare (which the pipeline model shows unreachable from the ports), a
-rounding bit and a drain slot select.
+Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
+next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
+top's hold buffer share, its routed timing, GDS and whole sign-off run; the flat timing
+and skew through the hierarchy on final netlists; the IR variants of the top; review rows
+R3, R4 and R7. The mutant survivors at the top are the test-clock muxes (scan is stitched
+only at layout), a bank clock inversion, the distance-2 stall compare (which the pipeline
+model shows unreachable from the ports), a rounding bit and a drain slot select.
 
 ## Building
 
@@ -71,10 +80,10 @@ package `rumur`, which it installs when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check (about 15 minutes) |
+| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, side by side (about 10 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own scripts |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, and the project's own scripts |
 | `make own-checks` | scan shift simulation, flat timing, skew, SLVT share, hold buffers, channels |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
