@@ -35,7 +35,7 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Setup and hold, slice, every mode and corner | met | setup +39.1 ps, hold +6.1 ps (FF), sign-off | run 009, 627af95 |
 | Skew, slice | 100 ps through the hierarchy | 30.6 ps inside the slice at SS (flow) | run 009, 627af95 |
 | DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 009, 627af95 |
-| IR drop, slice share | 0.4% at 1x load | func TT 0.52% VDD, 0.58% VSS; func SS 0.52%, 0.58%; shift SS 0.19%, 0.20% (open) | run 009; `signoff/ir`, 627af95 |
+| IR drop, slice share | 0.4% at 1x load | func TT 0.52% VDD, 0.58% VSS; func SS 0.52%, 0.58%; func FF 0.54%, 0.61% (open); shift SS 0.19%, 0.20%; shift FF 0.20%, 0.21% | run 009; `signoff/ir`, 627af95 |
 | SLVT share, slice | at most 28% | 0.49% | run 009, 627af95 |
 | Hold buffers, slice | under 8% of cell area | 5.23% | run 009, 627af95 |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
