@@ -137,3 +137,14 @@ levels from the freeze on.
      - 0 (router)
      - 4,630
      - ``010-top-trial.rst``
+   * - 011
+     - top
+     - 3a31aa5
+     - detailed route, ECO stopped
+     - +14.6 (routed)
+     - 0
+     - -13.2
+     - 0
+     - 22 (router)
+     - 4,677 (global route)
+     - ``011-top-route.rst``

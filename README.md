@@ -19,8 +19,8 @@ south-east corner and the four banks north of it.
 
 The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
 627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
-`signoff/pending`. The top is routed in run 011; its results are given below as far as
-they were run. The table gives each target with the latest measured figure, the run that
+`signoff/pending`. The top was routed in run 011 with 22 markers left at its east-edge pins, and its ECO
+stage stopped, so the top has no final database, GDS or sign-off run yet. The table gives each target with the latest measured figure, the run that
 made it and the commit of its sources. Flow figures are at SS in functional mode unless
 stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands in
 `signoff/pending`.
@@ -41,7 +41,8 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | -8.1 ps | run 011, 3a31aa5 |
-| Setup and hold, top | met | +10.5 ps, hold -4.2 ps (FF) at global route | run 011, 3a31aa5 |
+| Setup and hold, top | met | routed +14.6 ps, hold -13.2 ps (FF), extracted, before the ECO (open) | run 011, 3a31aa5 |
+| Routing, top | 0 markers | 22 markers on M4 at the east-edge port pins (open) | run 011, 3a31aa5 |
 | Hold buffers, top | under 8% of cell area | 8.08% at global route (open) | run 011, 3a31aa5 |
 | IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 011, 3a31aa5 |
 | Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top not yet run | run 009 |
