@@ -4,6 +4,9 @@
 include = ["signoff/sternway_rdu.limits.toml", "signoff/sternway_rdu.sources.toml"]
 design  = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
+# The top is read flat, eight slices and its own cells, about nine times the
+# slice's instances, so every tool's time-out is four times the default.
+patience = 4
 
 [files]
 synth = "build/top/1_synth.v"

@@ -55,12 +55,16 @@ proc strip_pairs {width spacing pitch} {
 }
 
 # Offset of vertical pairs centred across the die, so the last pair before
-# the east edge is whole and the rails at the row ends are fed on both sides
+# the east edge is whole and the rails at the row ends are fed on both sides.
+# The pairs keep pair_edge_clearance from the east and west edges: their M2
+# to M5 via stacks put M4 pads under each strap, and the side port pins lie
+# on M4 along those edges. A pair 0.09 um from the east edge left 22 markers
+# between its via pads and the port pins (run 011).
 proc centred_pairs {width spacing pitch} {
-  global die dbu
+  global die dbu pair_edge_clearance
   set die_width [expr {double([$die xMax]) / $dbu}]
   set pair [expr {2 * $width + $spacing}]
-  set count [expr {int(($die_width - $pair) / $pitch)}]
+  set count [expr {int(($die_width - $pair - 2 * $pair_edge_clearance) / $pitch)}]
   set margin [expr {($die_width - $pair - $count * $pitch) / 2}]
   return [list -pitch $pitch -offset [format %.3f [expr {$margin + $width / 2}]]]
 }

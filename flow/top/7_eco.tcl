@@ -153,8 +153,47 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# Detailed routing on a routed database can stop on a pin without an access
+# point (DRT-1231), on a net that the ECO did not touch (run 011). The wires
+# of that pin's net are destroyed too, keeping its guides, and routing runs
+# again, at most five times.
+# The router's message names the pin as the database does, brackets escaped.
+proc pin_net {pin_name} {
+  global block
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 208 "DRT-1231 names $pin_name, whose instance is not in the design"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 209 "DRT-1231 names $pin_name, which has no net"
+  }
+  return [$iterm getNet]
+}
+
 set drc_file $build_dir/7_eco.drc.rpt
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 20
+for {set attempt 1} {1} {incr attempt} {
+  # The error carries only its code, so the router's output is kept too.
+  set route_log $build_dir/7_eco.route_$attempt.log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $drc_file -verbose 1 \
+                                        -droute_end_iter 20}} message]} {
+    break
+  }
+  set handle [open $route_log r]
+  set text [read $handle]
+  close $handle
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error $message
+  }
+  set net [pin_net $pin_name]
+  utl::info FLW 210 "routing attempt $attempt stopped at $pin_name: net [$net getName] is routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 203 "nets are left unrouted after the ECO"
 }

@@ -60,6 +60,9 @@ set bump_pitch         50.0
 set bump_pad           16.0
 set supply_volts       0.7
 set grid_halo          0.54
+# Least distance of the M5 strap pairs from the east and west die edges,
+# beyond the side port pins (pin_depth) and their spacing to via pads
+set pair_edge_clearance 1.0
 
 # Load for the grid estimate, in W/mm2, over the standard cells and over
 # each slice's bank cluster
@@ -93,6 +96,10 @@ set slice_register_skew 30.0
 # ---------------------------------------------------------------------------
 set setup_margin       10.0
 set hold_margin        5.0
+# Hold repair picks the hold buffer with the most delay per area. Offered
+# HB3xp67 and HB4xp67 as well, it put HB4xp67 (37 ps at FF) on paths that
+# needed under 20 ps, and the hold buffer area at the tree rose from 317 to
+# 382 um2 (run 012), so it keeps to HB2xp67.
 set hold_cells         {HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------------
@@ -104,4 +111,3 @@ set top_routing_layer  M7
 # global route had filled to 20% in the spine against 10% on M3 (run 006),
 # so M2 keeps half its tracks back and M3 a third.
 set routing_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
