@@ -3,15 +3,23 @@
 # ============================================================================
 include = ["signoff/sternway_rdu.limits.toml", "signoff/sternway_rdu.sources.toml"]
 design  = "design.json"
-related_clocks = [["clk_core", "clk_axi"]]
+# clk_axi rises on every other clk_core edge. The tester's two scan clocks
+# keep a fixed quarter-period phase (clk_test_q a phase step after clk_test),
+# and every phase crossing of the chains and of capture is timed by the SDC.
+related_clocks = [["clk_core", "clk_axi"], ["clk_test", "clk_test_q"]]
 # The top is read flat, eight slices and its own cells, about nine times the
 # slice's instances, so every tool's time-out is four times the default.
 patience = 4
 
+# The top's build folder; a trial layout elsewhere is judged with
+# -D top_build=FOLDER, and never recorded.
+[vars]
+top_build = "build/top"
+
 [files]
-synth = "build/top/1_synth.v"
-odb   = "build/top/8_final.odb"
-gds   = "build/top/sternway_rdu.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/8_final.odb"
+gds   = "$top_build/sternway_rdu.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -84,5 +92,18 @@ reason = "test modes bypass the reset synchronizers so the tester drives the res
 
 [[crossing]]
 scheme = "static"
+from   = ["u_slice_*.drn_addr[0]"]
+reason = "each slice ties drn_addr[0] low, as its beats are two words apart, so its timing view gives that pin no arc"
+
+[[crossing]]
+scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is set before a test and held for all of it"
+
+# ---------------------------------------------------------------------------
+# Constant outputs
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]", "l2_addr[0]", "l2_addr[1]", "l2_addr[2]"]
+reason = "the interface answers only OKAY (00) or SLVERR (10), and every L2 address is L2_BASE (bits 3:0 read 0) plus eight times the beat index, so these bits are 0 by specification"

@@ -37,6 +37,14 @@ proc worst_slacks {} {
   return $slacks
 }
 
+# The routed database passes on as the stage's result. A copy keeps the
+# source's date, which make would take for a stale result.
+proc pass_routed_database {} {
+  global build_dir
+  file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
+  file mtime $build_dir/7_eco.odb [clock seconds]
+}
+
 lassign [worst_slacks] setup_before hold_before
 utl::info FLW 200 [format "routed top: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
@@ -68,7 +76,20 @@ set marked [marker_nets $build_dir/7_route.drc.rpt]
 utl::info FLW 206 "[dict size $marked] signal nets at routing markers"
 
 if {$setup_before >= 0.0 && $hold_before >= 0.0 && [dict size $marked] == 0} {
-  file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
+  pass_routed_database
+  exit
+}
+
+# In run 012 the ECO's route of 1,403 nets stopped at DRT-1231 on a scan
+# enable pin after two iterations, and the retry that routed that pin's net
+# again held 497 markers for eighteen iterations, against none in the routed
+# database. Until the repair routes clean, the stage passes the routed
+# database on unchanged, and its timing misses stand in signoff/pending.
+set eco_repair 0
+if {!$eco_repair} {
+  utl::warn FLW 211 [format "ECO repair is off: the routed database passes on with setup %.1f ps, hold %.1f ps" \
+    $setup_before $hold_before]
+  pass_routed_database
   exit
 }
 
@@ -157,7 +178,8 @@ global_route -end_incremental
 # Detailed routing on a routed database can stop on a pin without an access
 # point (DRT-1231), on a net that the ECO did not touch (run 011). The wires
 # of that pin's net are destroyed too, keeping its guides, and routing runs
-# again, at most five times.
+# again, at most five times. In run 012 the retry held 497 markers (486
+# metal spacing on M1 and M2, between the rails and clock nets).
 # The router's message names the pin as the database does, brackets escaped.
 proc pin_net {pin_name} {
   global block
@@ -177,8 +199,9 @@ set drc_file $build_dir/7_eco.drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   # The error carries only its code, so the router's output is kept too.
   set route_log $build_dir/7_eco.route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $drc_file -verbose 1 \
-                                        -droute_end_iter 20}} message]} {
+  # tee takes the command as a list, since it substitutes no variables.
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_file -verbose 1 \
+                                        -droute_end_iter 20]} message]} {
     break
   }
   set handle [open $route_log r]

@@ -249,9 +249,10 @@ top-reports: $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(TOP_BUILD)/8_f
 # ---------------------------------------------------------------------------
 # The slice layout is merged in, with the banks inside it left as black
 # boxes.
-TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+# KLayout reads LEF paths from the DEF's folder, so they are made absolute.
+TOP_LEFS := $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(TOP_SLICE_LEF)
+  $(TOP_SLICE_LEF))
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(TOP_SLICE_GDS)
 
