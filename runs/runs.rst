@@ -148,3 +148,14 @@ levels from the freeze on.
      - 22 (router)
      - 4,677 (global route)
      - ``011-top-route.rst``
+   * - 012
+     - top
+     - 9f4ef23
+     - final database and GDS (ECO repair off), sign-off in parts
+     - +9.8 (final)
+     - 0
+     - -18.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,662 (global route)
+     - ``012-top-final.rst``

@@ -6,12 +6,12 @@ is bit-reproducible, and writes the sums to L2. It is built in ASAP7 at 850 MHz 
 level, `sternway_rdu`, holding eight copies of one hardened slice partition, `rdu_slice`,
 with full scan on four staggered shift phases.
 
-![Placed sternway_rdu](doc/images/sternway_rdu.png)
+![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the placed top (run 003): eight slices in two rows with the north row
-mirrored, the router notches (blue) at the outer corners, and the top's own logic (green)
-in the spine between the rows. Below is the routed slice of run 009, with the notch at the
-south-east corner and the four banks north of it.
+The picture shows the routed top (run 012): eight slices in two rows with the north row
+mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
+with its fill) in the spine between the rows and the channels. Below is the routed slice
+of run 009, with the notch at the south-east corner and the four banks north of it.
 
 ![Routed rdu_slice](doc/images/rdu_slice.png)
 
@@ -19,8 +19,10 @@ south-east corner and the four banks north of it.
 
 The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
 627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
-`signoff/pending`. The top was routed in run 011 with 22 markers left at its east-edge pins, and its ECO
-stage stopped, so the top has no final database, GDS or sign-off run yet. The table gives each target with the latest measured figure, the run that
+`signoff/pending`. The top is routed with 0 markers and has its final database and GDS
+(run 012, commit 9f4ef23 with the ECO repair turned off in the commit that records it).
+Its sign-off checks ran in parts with `--only`, not yet as one whole run: layout, lvs,
+power, ir, structure and crossings pass; hold, slew, gatesim, equiv and rtl miss. The table gives each target with the latest measured figure, the run that
 made it and the commit of its sources. Flow figures are at SS in functional mode unless
 stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands in
 `signoff/pending`.
@@ -40,12 +42,17 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Hold buffers, slice | under 8% of cell area | 5.23% | run 009, 627af95 |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
-| Placed WNS, top | at least -59 ps | -8.1 ps | run 011, 3a31aa5 |
-| Setup and hold, top | met | routed +14.6 ps, hold -13.2 ps (FF), extracted, before the ECO (open) | run 011, 3a31aa5 |
-| Routing, top | 0 markers | 22 markers on M4 at the east-edge port pins (open) | run 011, 3a31aa5 |
-| Hold buffers, top | under 8% of cell area | 8.08% at global route (open) | run 011, 3a31aa5 |
-| IR drop, top share | 2.0% at 1x load | 1.75% VDD, 1.71% VSS, floorplan estimate | run 011, 3a31aa5 |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top not yet run | run 009 |
+| Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 |
+| Setup and hold, top, every mode and corner | met | setup met everywhere (func SS +9.8 ps); hold -15.9 ps func FF, -18.6 ps shift and capture FF at the slices' core_valid inputs, -7.9 ps func SS from scan_in (open) | run 012, sign-off slack |
+| Routing, top | 0 markers | 0 markers; sign-off routing and lvs pass | run 012 |
+| Slew, top | Liberty's 0.32 ns | 63 pins over at SS, worst 0.444 ns (open) | run 012, sign-off electrical |
+| Hold buffers, top | under 8% of cell area | 7.78% on the final database | run 012, `make own-checks` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 93.7 ps (SS), worst shift phase 80.5 ps | run 012, `make own-checks` |
+| SLVT share, top | at most 28% | 0.09% | run 012, `make own-checks` |
+| IR drop and power, top | 2.0% share at 1x load | sign-off power and ir pass | run 012 |
+| Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 012, `make own-checks` |
+| Flat timing through the hierarchy | met | func SS setup -12.5 ps, func FF hold -25.1 ps, shift and capture SS setup -274 ps on the bypassed reset (open) | run 012, `make own-checks` |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top in parts only (not PASS) | run 009; run 012 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -62,10 +69,19 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 self-checking testbench with coverage and mutants in CI, the four-state reset check, and
 the slice from RTL to GDS, views and a recorded sign-off run.
 
+Closed since run 011: the top's routing (0 markers), its final database, netlist, SPEF
+and GDS, its sign-off placement, grid, macros, routing, lvs, power and ir, and the scan shift simulation of
+the final top netlist.
+
 Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
 next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
-top's hold buffer share, its routed timing, GDS and whole sign-off run; the flat timing
-and skew through the hierarchy on final netlists; the IR variants of the top; review rows
+top's hold at the slices' core_valid inputs, whose setup and hold slack together leave
+about 11 ps, so the top's clock tree must get shorter (run 012); the top's slew on 63
+pins and the ECO that would repair it, whose route stopped at DRT-1231 and then held 497
+markers (run 012); the top's gate-level simulation, which stops on a slice assertion from
+random starts; equiv and rtl on the restitched slice scan inputs and the crossbar skids'
+bit 77; the bypassed reset in shift and capture in flat timing (-274 ps); a whole
+sign-off run of the top, of which drc runs last; the IR variants of the top; review rows
 R3, R4 and R7. The mutant survivors at the top are the test-clock muxes (scan is stitched
 only at layout), a bank clock inversion, the distance-2 stall compare (which the pipeline
 model shows unreachable from the ports), a rounding bit and a drain slot select.
