@@ -150,7 +150,7 @@ levels from the freeze on.
      - ``011-top-route.rst``
    * - 012
      - top
-     - 9f4ef23
+     - 34ccc33
      - final database and GDS (ECO repair off), sign-off in parts
      - +9.8 (final)
      - 0

@@ -20,7 +20,7 @@ of run 009, with the notch at the south-east corner and the four banks north of 
 The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
 627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
 `signoff/pending`. The top is routed with 0 markers and has its final database and GDS
-(run 012, commit 9f4ef23 with the ECO repair turned off in the commit that records it).
+(run 012, flow of commit 34ccc33, where the ECO stage passes the routed database on).
 Its sign-off checks ran in parts with `--only`, not yet as one whole run: layout, lvs,
 power, ir, structure and crossings pass; hold, slew, gatesim, equiv and rtl miss. The table gives each target with the latest measured figure, the run that
 made it and the commit of its sources. Flow figures are at SS in functional mode unless
