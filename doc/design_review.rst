@@ -42,13 +42,18 @@ fix.
      - ``clk_axi`` is an input from the chip's clock generator, with its edges on every
        other ``clk_core`` edge (integration notes).
      - Sign-off timing of the ``axi_`` ports against ``clk_axi``; the bench clock generator.
+       Run 012's sign-off slack (in parts, on the routed top without ECO repair) meets
+       setup everywhere and has no hold miss at an ``axi_`` port; the row stays open until
+       a whole sign-off run of the top passes slack.
        Due in the first full pass, since sign-off timing needs the routed top.
    * - R4
      - The AXI registers had no test clock, so they could not shift.
      - high
      - A fifth clock mux after the ``clk_axi`` port passes phase 0 in test modes.
      - Scan shift simulation through every chain and the per-phase skew script. Due in the
-       first full pass, since the chains are stitched at layout.
+       first full pass, since the chains are stitched at layout. Closed by run 012: on the
+       final top netlist all eight chains shift (longest 4,737 flops), and the worst shift
+       phase skew through the hierarchy is 80.5 ps at SS.
    * - R5
      - An AXI reset alone during a job sent later results to address 0 and hung the job.
      - high
@@ -67,7 +72,9 @@ fix.
      - Split of 2.0% at the top and 0.4% in the slice, a VDD and a VSS bump over each
        column's banks, and M8/M9 straps sized from an IR estimate at the floorplan.
      - IR estimate of the top floorplan, then sign-off ``ir`` at both levels, both loads and
-       both corners. Due in the first full pass for sign-off.
+       both corners. Due in the first full pass for sign-off. Run 012: the top's sign-off
+       ``ir`` passes at the default load and corner; its four load and corner variants are
+       not run yet, and the slice's functional load misses (run 009).
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank
        at edge 8, so a contribution seven cycles behind lost its predecessor's sum.

@@ -79,6 +79,12 @@ The sign-off command ran on this database in parts, each with ``--only`` and its
 
 * The M5 pairs' edge clearance removed all 22 markers of run 011: detailed routing reached
   0 markers in 55 minutes on twelve threads.
+* Sign-off's hold misses, by endpoint: at FF in func, 172 endpoints, mostly the crossbar's
+  input to midpoint skids of sources 0, 3 and 7 (reg to reg across columns, which the
+  ECO's hold repair had reached) and the slices' ``core_valid``; at FF in shift and
+  capture, 402 endpoints, all core inputs of the column 3 slices (``u_slice_3`` and
+  ``u_slice_7``), whose test clock path the tree stage does not balance; none involves
+  an ``axi_`` port.
 * ``core_valid`` has about 11 ps between its setup slack at SS (+10.3 ps) and its hold
   slack at FF (+0.9 ps) at global route. The port's budget counts from the mean register
   arrival, about 985 ps into the top's tree at SS, so the 5% derates on that tree take
