@@ -43,7 +43,7 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 |
-| Setup and hold, top, every mode and corner | met | setup met everywhere (func SS +9.8 ps); hold -15.9 ps func FF, -18.6 ps shift and capture FF at the slices' core_valid inputs, -7.9 ps func SS from scan_in (open) | run 012, sign-off slack |
+| Setup and hold, top, every mode and corner | met | setup met everywhere (func SS +9.8 ps); hold -15.9 ps func FF (core_valid, crossbar midpoint skids), -18.6 ps shift and capture FF (core inputs of the column 3 slices), -7.9 ps func SS from scan_in (open) | run 012, sign-off slack |
 | Routing, top | 0 markers | 0 markers; sign-off routing and lvs pass | run 012 |
 | Slew, top | Liberty's 0.32 ns | 63 pins over at SS, worst 0.444 ns (open) | run 012, sign-off electrical |
 | Hold buffers, top | under 8% of cell area | 7.78% on the final database | run 012, `make own-checks` |
@@ -75,8 +75,9 @@ the final top netlist.
 
 Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
 next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
-top's hold at the slices' core_valid inputs, whose setup and hold slack together leave
-about 11 ps, so the top's clock tree must get shorter (run 012); the top's slew on 63
+top's hold: at the slices' core_valid inputs, whose setup and hold slack together leave
+about 11 ps, so the top's clock tree must get shorter, at the crossbar's midpoint skids,
+and in the test modes at the column 3 slices' core inputs (run 012); the top's slew on 63
 pins and the ECO that would repair it, whose route stopped at DRT-1231 and then held 497
 markers (run 012); the top's gate-level simulation, which stops on a slice assertion from
 random starts; equiv and rtl on the restitched slice scan inputs and the crossbar skids'
