@@ -73,8 +73,8 @@ fix.
        column's banks, and M8/M9 straps sized from an IR estimate at the floorplan.
      - IR estimate of the top floorplan, then sign-off ``ir`` at both levels, both loads and
        both corners. Due in the first full pass for sign-off. Run 012: the top's sign-off
-       ``ir`` passes at the default load and corner; its four load and corner variants are
-       not run yet, and the slice's functional load misses (run 009).
+       ``ir`` passes at the default load and in all four variants (1.09% at SS, 0.74% at
+       FF, both loads); the row stays open on the slice's functional load (run 009).
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank
        at edge 8, so a contribution seven cycles behind lost its predecessor's sum.

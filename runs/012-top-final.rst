@@ -69,10 +69,28 @@ The sign-off command ran on this database in parts, each with ``--only`` and its
   an assertion of the slice RTL (``rdu_drain.sv:146``). Structure and crossings failed on
   unlisted constant outputs, the slices' ``drn_addr[0]`` and the two scan clocks; equiv
   and rtl on the restitched ``scan_in`` pins of four slices and the crossbar skids' bit 77.
+  Clocks: one port register (``u_drain.u_l2_skid.main_valid_reg``) 59.9 ps from the mean
+  arrival at SS against 58.8 ps, and 21 clock pins over the 60 ps clock slew at TT (worst
+  95.2 ps at ``u_job_ctrl.error_settle[0]_reg/CLK``). Sdc, constrained and exceptions pass.
+  Its verdict line:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL sternway_rdu (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+     structure, crossings, routing, power, ir, clocks, electrical; open: slack, levels
+
+  Routing, power and ir failed there only on rows of ``signoff/pending`` that no longer
+  failed, which were then removed; their own items passed.
 * On ``build/top``, after the configuration named the constant outputs, ``drn_addr[0]``
   and the scan clocks' fixed phase, ``--only structure,equiv,rtl,crossings``: structure
   and crossings pass.
-* ``--only drc`` on ``build/top``: section 5.
+* ``--only drc`` on ``build/top``: pass, 3 of 3 items, in 3,833 s on four cores. The deck ran
+  on 272 of the die's 1,357 windows, and 386,659 markers lie in 17 rules that stock blocks
+  break too, which it does not judge (298,009 of them V7.M8.AUX.2, vias narrower than the
+  M8 straps across them).
+* The IR variants with ``--only power,ir``: functional load at SS 284.4 mW, drop 1.09%;
+  at FF 292.0 mW, drop 0.74%; shift load at SS 276.4 mW, 1.09%; at FF 279.1 mW, 0.73%; all
+  four pass against the top's 2.0% share.
 
 4 Diagnosis
 ===========

@@ -21,8 +21,11 @@ The design is **not signed off**. The slice's whole `signoff` run (run 009, comm
 627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
 `signoff/pending`. The top is routed with 0 markers and has its final database and GDS
 (run 012, flow of commit 34ccc33, where the ECO stage passes the routed database on).
-Its sign-off checks ran in parts with `--only`, not yet as one whole run: layout, lvs,
-power, ir, structure and crossings pass; hold, slew, gatesim, equiv and rtl miss. The table gives each target with the latest measured figure, the run that
+Its sign-off checks ran in parts with `--only`, not yet as one whole run: placement,
+grid, macros, routing, drc, lvs, power, ir (all four variants), structure, crossings,
+sdc, constrained and exceptions pass; hold, slew, clocks, gatesim, equiv and rtl miss.
+Most of these parts ran on a copy of the same routed database taken through the final
+stage outside make ([runs/012-top-final.rst](runs/012-top-final.rst), section 3). The table gives each target with the latest measured figure, the run that
 made it and the commit of its sources. Flow figures are at SS in functional mode unless
 stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands in
 `signoff/pending`.
@@ -49,7 +52,9 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Hold buffers, top | under 8% of cell area | 7.78% on the final database | run 012, `make own-checks` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | core 93.7 ps (SS), worst shift phase 80.5 ps | run 012, `make own-checks` |
 | SLVT share, top | at most 28% | 0.09% | run 012, `make own-checks` |
-| IR drop and power, top | 2.0% share at 1x load | sign-off power and ir pass | run 012 |
+| IR drop and power, top | 2.0% share at 1x load | func SS 1.09% (284.4 mW), func FF 0.74%, shift SS 1.09%, shift FF 0.73%; sign-off power and ir pass | run 012, `signoff/ir` |
+| DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 012 |
+| Clocks, top | port registers near the mean arrival, clock slew | 1 port register 1.1 ps over; 21 clock pins over 60 ps at TT (open) | run 012 |
 | Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 012, `make own-checks` |
 | Flat timing through the hierarchy | met | func SS setup -12.5 ps, func FF hold -25.1 ps, shift and capture SS setup -274 ps on the bypassed reset (open) | run 012, `make own-checks` |
 | Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top in parts only (not PASS) | run 009; run 012 |
@@ -70,8 +75,9 @@ self-checking testbench with coverage and mutants in CI, the four-state reset ch
 the slice from RTL to GDS, views and a recorded sign-off run.
 
 Closed since run 011: the top's routing (0 markers), its final database, netlist, SPEF
-and GDS, its sign-off placement, grid, macros, routing, lvs, power and ir, and the scan shift simulation of
-the final top netlist.
+and GDS, its sign-off placement, grid, macros, routing, drc, lvs, power and ir with
+all four IR variants, the scan shift simulation of the final top netlist, the skew,
+SLVT and hold-buffer checks of the top, and review row R4.
 
 Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
 next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
@@ -82,8 +88,8 @@ pins and the ECO that would repair it, whose route stopped at DRT-1231 and then 
 markers (run 012); the top's gate-level simulation, which stops on a slice assertion from
 random starts; equiv and rtl on the restitched slice scan inputs and the crossbar skids'
 bit 77; the bypassed reset in shift and capture in flat timing (-274 ps); a whole
-sign-off run of the top, of which drc runs last; the IR variants of the top; review rows
-R3, R4 and R7. The mutant survivors at the top are the test-clock muxes (scan is stitched
+sign-off run of the top; the clocks check of the top (one port register, clock slew at
+TT); review rows R3 and R7. The mutant survivors at the top are the test-clock muxes (scan is stitched
 only at layout), a bank clock inversion, the distance-2 stall compare (which the pipeline
 model shows unreachable from the ports), a rounding bit and a drain slot select.
 
