@@ -83,7 +83,9 @@ The sign-off command ran on this database in parts, each with ``--only`` and its
   failed, which were then removed; their own items passed.
 * On ``build/top``, after the configuration named the constant outputs, ``drn_addr[0]``
   and the scan clocks' fixed phase, ``--only structure,equiv,rtl,crossings``: structure
-  and crossings pass.
+  and crossings pass. Equiv and rtl stopped there on an ``[[inserted]]`` entry that named
+  the slices' ``scan_in`` pins, which are no top ports; the entry was taken back, so
+  equiv and rtl stand as in the first part.
 * ``--only drc`` on ``build/top``: pass, 3 of 3 items, in 3,833 s on four cores. The deck ran
   on 272 of the die's 1,357 windows, and 386,659 markers lie in 17 rules that stock blocks
   break too, which it does not judge (298,009 of them V7.M8.AUX.2, vias narrower than the
@@ -101,7 +103,7 @@ The sign-off command ran on this database in parts, each with ``--only`` and its
   input to midpoint skids of sources 0, 3 and 7 (reg to reg across columns, which the
   ECO's hold repair had reached) and the slices' ``core_valid``; at FF in shift and
   capture, 402 endpoints, all core inputs of the column 3 slices (``u_slice_3`` and
-  ``u_slice_7``), whose test clock path the tree stage does not balance; none involves
+  ``u_slice_7``), while the tree stage balances the functional clocks alone; none involves
   an ``axi_`` port.
 * ``core_valid`` has about 11 ps between its setup slack at SS (+10.3 ps) and its hold
   slack at FF (+0.9 ps) at global route. The port's budget counts from the mean register
