@@ -58,6 +58,81 @@ foreach mux $muxes place $mux_places {
 }
 
 # ---------------------------------------------------------------------------
+# Mux outputs and the latency balancer's root chains
+# ---------------------------------------------------------------------------
+# Each mux (AO22x2) drives the first wire of its tree itself. In run 012 the
+# column 3 mux drove 28 fF with 229 ps of slew at SS, and the mux and the
+# buffer after it took 182 ps. The tree builder's latency balancing then put
+# chains of delay buffers ahead of the other muxes, and the whole tree grew
+# to about 860 ps at SS, so that the 5% derate on the clock paths took about
+# 90 ps of every port path's window. A root buffer now goes beside each mux
+# output, and the chains ahead of the muxes are taken out: the columns are
+# balanced below, at the muxes' functional inputs.
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Joins a buffer's loads to its input net and removes it.
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output [$inst findITerm Y]
+  set output_net [$output getNet]
+  foreach iterm [$output_net getITerms] {
+    if {$iterm eq $output} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set mux_buffers {}
+set bypassed 0
+foreach mux $muxes {
+  set output [$mux findITerm Y]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $loads]} {
+    utl::error FLW 175 "[$mux getName] drives no clock loads"
+  }
+  set box [$output getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+    -location [list $x $y] -buffer_name mux_clock_buffer -net_name mux_clock]
+  lappend mux_buffers [get_full_name $buffer]
+
+  set net [[$mux findITerm B1] getNet]
+  while 1 {
+    set driver [driver_of_net $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL"} break
+    set net [[$inst findITerm A] getNet]
+    if {[string match delaybuf_* [$inst getName]]} {
+      bypass_buffer $inst
+      incr bypassed
+    }
+  }
+}
+utl::info FLW 176 "[llength $mux_buffers] mux output buffers; $bypassed delay buffers taken out ahead of the muxes"
+# The column 3 mux buffer then drove a long wire to its tree's root: 93 ps
+# at FF and 88 at SS, so that the column, balanced at SS, came 43 ps late
+# at FF. Clock wires are buffered to a shorter length, so that each column
+# is made of cells and short wires alike.
+repair_clock_nets -max_wire_length 80
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Slice clock pins
 # ---------------------------------------------------------------------------
 # The builder drives each slice clock pin over a long leaf wire, which left
@@ -133,24 +208,30 @@ proc pin_arrival {inst_name pin_name} {
   return [clock_pin_arrival [get_pins $inst_name/$pin_name] slow]
 }
 
-# Puts count delay buffers in series ahead of the given input pins, which
-# may lie on different nets. Returns the new buffer names.
+# Puts count delay buffers in series ahead of the given input pins. Pins on
+# different nets get a chain each. Returns the new buffer names.
 set delay_buffers {}
 proc add_delay {iterms count label} {
   global delay_buffer delay_buffers dbu
+  set groups {}
+  foreach iterm $iterms {
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
   set added {}
   for {set index 0} {$index < $count} {incr index} {
-    set first [lindex $iterms 0]
-    set box [$first getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name clock_delay_${label}_[llength $delay_buffers]
-    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    # insert_buffer appends a number to the names it is given.
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-    lappend delay_buffers [get_full_name $buffer]
-    lappend added [get_full_name $buffer]
+    foreach group [dict values $groups] {
+      set first [lindex $group 0]
+      set box [$first getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set name clock_delay_${label}_[llength $delay_buffers]
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      # insert_buffer appends a number to the names it is given.
+      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+      lappend delay_buffers [get_full_name $buffer]
+      lappend added [get_full_name $buffer]
+    }
   }
   estimate_parasitics -placement
   return $added
@@ -189,51 +270,80 @@ proc delay_by {iterms wanted measure label} {
 # registers are brought to the same register arrival. The earlier side is
 # delayed at its own loads of the mux output net, so the balance holds in
 # every mode.
-# The tree's root buffers below the mux are shared, so the two sides are
-# told apart at the first net that fans out.
-proc split_net {net} {
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+# The tree's root buffers below the mux are shared, and a branch may hold
+# both sides (column 2 once the mux had its buffer). The two sides are told
+# apart at the first loads whose subtrees hold only slices or only top
+# registers; a load whose subtree holds both is followed down.
+proc output_net {inst} {
+  foreach candidate [$inst getITerms] {
+    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+      return [$candidate getNet]
     }
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm Y] getNet]
   }
+  return ""
 }
 
-for {set column 0} {$column < 4} {incr column} {
-  set mux [mux_instance $column]
-  set column_net [split_net [[$mux findITerm Y] getNet]]
+# Whether a net leads to a top register (or a clock gate) through tree cells
+proc reaches_register {net} {
+  global slice_master
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq $slice_master} continue
+      if {[$master isSequential]} {
+        return 1
+      }
+      set output [output_net $inst]
+      if {$output ne ""} {
+        lappend queue $output
+      }
+    }
+  }
+  return 0
+}
+
+# Returns the slice-side and register-side loads below a net.
+proc split_sides {net} {
+  global slice_master
   set slice_side {}
   set register_side {}
-  foreach iterm [$column_net getITerms] {
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $slice_master} {
       lappend slice_side $iterm
       continue
     }
-    set output ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set output [$candidate getNet]
-      }
+    set output [output_net $inst]
+    if {$output eq "" || [[$inst getMaster] isSequential]} {
+      lappend register_side $iterm
+      continue
     }
-    if {$output ne "" && $output ne "NULL" && [reaches_slice $output]} {
+    set to_slice [reaches_slice $output]
+    set to_register [reaches_register $output]
+    if {$to_slice && $to_register} {
+      lassign [split_sides $output] slices registers
+      lappend slice_side {*}$slices
+      lappend register_side {*}$registers
+    } elseif {$to_slice} {
       lappend slice_side $iterm
     } else {
       lappend register_side $iterm
     }
   }
+  return [list $slice_side $register_side]
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set mux [mux_instance $column]
+  lassign [split_sides [[$mux findITerm Y] getNet]] slice_side register_side
   set means [column_means]
   set top    [dict get $means "top $column"]
   set slices [dict get $means "slice registers $column"]
@@ -307,7 +417,7 @@ write_clock_report $build_dir/6_cts.balanced.clock.rpt
 # Repair leaves the balancing buffers alone. Their supplies are joined
 # first, as global_connect skips cells marked so.
 global_connect
-set_dont_touch [get_cells [concat $slice_clock_buffers $delay_buffers]]
+set_dont_touch [get_cells [concat $mux_buffers $slice_clock_buffers $delay_buffers]]
 detailed_placement
 estimate_parasitics -placement
 
