@@ -2,11 +2,11 @@
 # 7_eco.tcl : sternway_rdu timing ECO on the routed database
 # ============================================================================
 # The routed top is timed in functional mode at SS and FF on its extracted
-# wires. Where setup or hold is missed, timing repair runs, the cells it
-# adds or changes are legalized while every other cell stays where it is,
-# and the nets whose pins moved are routed again, together with the nets
-# at the markers that detailed routing left. Without a miss or a marker
-# the routed database passes on unchanged.
+# wires. Where slew, capacitance, setup or hold is missed, repair runs, the
+# cells it adds or changes are legalized while every other cell stays where
+# it is, and detailed routing runs again over the whole design from the
+# global routes. Without a miss or a marker the routed database passes on
+# unchanged.
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
@@ -75,20 +75,19 @@ proc marker_nets {file_name} {
 set marked [marker_nets $build_dir/7_route.drc.rpt]
 utl::info FLW 206 "[dict size $marked] signal nets at routing markers"
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && [dict size $marked] == 0} {
-  pass_routed_database
-  exit
+set held_inputs [get_ports {scan_en test_mode}]
+proc design_violations {} {
+  global held_inputs
+  unset_case_analysis $held_inputs
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $held_inputs
+  return $count
 }
+set electrical_before [design_violations]
+utl::info FLW 212 "routed top: $electrical_before slew and capacitance misses"
 
-# In run 012 the ECO's route of 1,403 nets stopped at DRT-1231 on a scan
-# enable pin after two iterations, and the retry that routed that pin's net
-# again held 497 markers for eighteen iterations, against none in the routed
-# database. Until the repair routes clean, the stage passes the routed
-# database on unchanged, and its timing misses stand in signoff/pending.
-set eco_repair 0
-if {!$eco_repair} {
-  utl::warn FLW 211 [format "ECO repair is off: the routed database passes on with setup %.1f ps, hold %.1f ps" \
-    $setup_before $hold_before]
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && [dict size $marked] == 0
+    && $electrical_before == 0} {
   pass_routed_database
   exit
 }
@@ -116,6 +115,13 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 set before [cell_places]
 
+# Slew and capacitance on the extracted wires; the test inputs are left
+# free so that scan paths are repaired too.
+if {$electrical_before > 0} {
+  unset_case_analysis $held_inputs
+  repair_design
+  set_case_analysis 0 $held_inputs
+}
 if {$setup_before < 0.0} {
   unset_dont_use [get_lib_cells $slvt_cells]
   repair_timing -setup -setup_margin 0.0
@@ -165,70 +171,49 @@ set touched [dict merge $touched $marked]
 utl::info FLW 202 "[dict size $touched] nets to route again"
 
 # ---------------------------------------------------------------------------
-# Routing of the touched nets
+# Routing
 # ---------------------------------------------------------------------------
-dict for {name net} $touched {
+# In run 012 the route of the 1,403 touched nets alone stopped at DRT-1231
+# on a scan enable pin, and a retry that routed that pin's net again held
+# 497 markers (M1 and M2 spacing between the rails and clock nets) for
+# eighteen iterations. Here the wires of every net are destroyed, and
+# detailed routing runs over the whole design from the global routes, as
+# the routing stage does.
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-global_route -end_incremental
-
-# Detailed routing on a routed database can stop on a pin without an access
-# point (DRT-1231), on a net that the ECO did not touch (run 011). The wires
-# of that pin's net are destroyed too, keeping its guides, and routing runs
-# again, at most five times. In run 012 the retry held 497 markers (486
-# metal spacing on M1 and M2, between the rails and clock nets).
-# The router's message names the pin as the database does, brackets escaped.
-proc pin_net {pin_name} {
-  global block
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 208 "DRT-1231 names $pin_name, whose instance is not in the design"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 209 "DRT-1231 names $pin_name, which has no net"
-  }
-  return [$iterm getNet]
-}
+utl::info FLW 213 "wires of $destroyed nets destroyed; routing the whole design again"
 
 set drc_file $build_dir/7_eco.drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  # The error carries only its code, so the router's output is kept too.
-  set route_log $build_dir/7_eco.route_$attempt.log
-  # tee takes the command as a list, since it substitutes no variables.
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_file -verbose 1 \
-                                        -droute_end_iter 20]} message]} {
-    break
-  }
-  set handle [open $route_log r]
-  set text [read $handle]
-  close $handle
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    error $message
-  }
-  set net [pin_net $pin_name]
-  utl::info FLW 210 "routing attempt $attempt stopped at $pin_name: net [$net getName] is routed again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# The router's output is kept as well; tee takes the command as a list,
+# since it substitutes no variables.
+tee -file $build_dir/7_eco.route.log [list detailed_route -output_drc $drc_file -verbose 1 \
+  -droute_end_iter 30]
 if {![design_is_routed]} {
   utl::error FLW 203 "nets are left unrouted after the ECO"
 }
 set markers 0
-set handle [open $drc_file r]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+if {[file exists $drc_file]} {
+  set handle [open $drc_file r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
   }
+  close $handle
 }
-close $handle
-utl::info FLW 207 "after the ECO: $markers routing markers"
+if {$markers > 0} {
+  utl::warn FLW 207 "after the ECO: $markers routing markers"
+} else {
+  utl::info FLW 207 "after the ECO: no routing markers"
+}
 
 source flow/top/fill.tcl
 fill_rows
