@@ -65,9 +65,6 @@ name = "rdu_slice"
 lef  = "build/slice/rdu_slice.lef"
 gds  = "build/slice/rdu_slice.gds"
 lib  = { slow = "build/slice/rdu_slice_SS.lib", typical = "build/slice/rdu_slice_TT.lib", fast = "build/slice/rdu_slice_FF.lib" }
-# Gate-level runs of the top simulate the hardened slice as its hand-off
-# netlist, as an integrator would, rather than its RTL.
-model = ["build/slice/rdu_slice.v"]
 
 # ---------------------------------------------------------------------------
 # Scan

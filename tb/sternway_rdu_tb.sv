@@ -172,6 +172,17 @@ module sternway_rdu_tb;
   longint      core_release_cycle;
   longint      axi_release_cycle;
 
+  // The RTL's own assertions hold from the first core reset on. From a random
+  // start (gate-level runs of the top, with the slices as RTL) the slices'
+  // reset-state registers may read low until the core reset has passed their
+  // synchronizers, so the assertions are switched on at the edge at which a
+  // core reset must have acted on the ports.
+  initial begin : design_assertions
+    $assertoff;
+    wait (core_reset_edges >= CORE_READY_IDLE_EDGE);
+    $asserton;
+  end
+
   // job data
   logic [31:0] core_value   [PORTS][MAX_ELEMENTS];
   logic [11:0] beat_addr    [PORTS][MAX_BEATS];
