@@ -159,3 +159,14 @@ levels from the freeze on.
      - 0 (router)
      - 4,662 (global route)
      - ``012-top-final.rst``
+   * - 013
+     - top
+     - b1148e6 (tree stage without its clock wire buffering)
+     - global route, stopped
+     - +13.6 (global route)
+     - 0
+     - -16.0 (global route, FF)
+     - not read
+     - .
+     - 4,677 (global route)
+     - ``013-top-tree.rst``
