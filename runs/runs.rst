@@ -170,3 +170,14 @@ levels from the freeze on.
      - .
      - 4,677 (global route)
      - ``013-top-tree.rst``
+   * - 014
+     - top
+     - abaf68d
+     - final database and GDS (ECO routed), sign-off in parts
+     - +33.3 (final)
+     - 0
+     - -11.3 (sign-off, shift and capture FF)
+     - 0
+     - 0 (router, after the ECO)
+     - 4,570 (final)
+     - ``014-top-tree-final.rst``

@@ -8,7 +8,7 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top (run 012): eight slices in two rows with the north row
+The picture shows the routed top (run 014): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. Below is the routed slice
 of run 009, with the notch at the south-east corner and the four banks north of it.
@@ -19,16 +19,17 @@ of run 009, with the notch at the south-east corner and the four banks north of 
 
 The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
 627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
-`signoff/pending`. The top is routed with 0 markers and has its final database and GDS
-(run 012, flow of commit 34ccc33, where the ECO stage passes the routed database on).
-Its sign-off checks ran in parts with `--only`, not yet as one whole run: placement,
-grid, macros, routing, drc, lvs, power, ir (all four variants), structure, crossings,
-sdc, constrained and exceptions pass; hold, slew, clocks, gatesim, equiv and rtl miss.
-Most of these parts ran on a copy of the same routed database taken through the final
-stage outside make ([runs/012-top-final.rst](runs/012-top-final.rst), section 3). The table gives each target with the latest measured figure, the run that
-made it and the commit of its sources. Flow figures are at SS in functional mode unless
-stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands in
-`signoff/pending`.
+`signoff/pending`. The top's latest database is run 014 (flow of commit abaf68d, on the
+slice views of run 009): a shorter clock tree, an ECO that repairs on the extracted wires
+and routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
+Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
+functional mode meets setup and hold at every corner; size, structure, crossings,
+placement, grid, macros, routing, lvs, parasitics, corners, power, ir and gatesim pass;
+hold in the test modes at FF, slew, equiv, rtl and levels miss (see the table).
+[runs/014-top-tree-final.rst](runs/014-top-tree-final.rst) gives the details. The table
+gives each target with the latest measured figure, the run that made it and the commit of
+its sources. Flow figures are at SS in functional mode unless stated. The runs are
+recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -45,19 +46,19 @@ stated. The runs are recorded in [runs/](runs/runs.rst), and every miss stands i
 | Hold buffers, slice | under 8% of cell area | 5.23% | run 009, 627af95 |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
-| Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 |
-| Setup and hold, top, every mode and corner | met | setup met everywhere (func SS +9.8 ps); hold -15.9 ps func FF (core_valid, crossbar midpoint skids), -18.6 ps shift and capture FF (core inputs of the column 3 slices), -7.9 ps func SS from scan_in (open) | run 012, sign-off slack |
-| Routing, top | 0 markers | 0 markers; sign-off routing and lvs pass | run 012 |
-| Slew, top | Liberty's 0.32 ns | 63 pins over at SS, worst 0.444 ns (open) | run 012, sign-off electrical |
-| Hold buffers, top | under 8% of cell area | 7.78% on the final database | run 012, `make own-checks` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | core 93.7 ps (SS), worst shift phase 80.5 ps | run 012, `make own-checks` |
-| SLVT share, top | at most 28% | 0.09% | run 012, `make own-checks` |
-| IR drop and power, top | 2.0% share at 1x load | func SS 1.09% (284.4 mW), func FF 0.74%, shift SS 1.09%, shift FF 0.73%; sign-off power and ir pass | run 012, `signoff/ir` |
+| Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 (placement unchanged in run 014) |
+| Setup and hold, top, every mode and corner | met | func met at SS, TT and FF (flow: setup +33.3 ps SS, hold +1.9 ps FF); setup met in every mode; hold -11.3 ps at FF in shift and capture on 142 AXI input endpoints (open) | run 014, abaf68d, sign-off slack |
+| Routing, top | 0 markers | 0 markers after the ECO's route of the whole design; sign-off routing and lvs pass | run 014, abaf68d |
+| Slew, top | Liberty's 0.32 ns | 33 pins over at SS, worst 0.375 ns (open; run 012: 63, 0.444 ns) | run 014, sign-off electrical |
+| Hold buffers, top | under 8% of cell area | 5.92% on the final database (run 012: 7.78%) | run 014, abaf68d, `make own-checks` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 118.4 ps at SS (open; run 012: 93.7 ps), core 71.1 ps at FF, worst shift phase 83.0 ps | run 014, abaf68d, `make own-checks` |
+| SLVT share, top | at most 28% | 0.05% | run 014, `make own-checks` |
+| IR drop and power, top | 2.0% share at 1x load | run 014 at TT: 287.1 mW, drop 0.88% VDD and 0.83% VSS; the four variants on run 012 (same grid): func SS 1.09% (284.4 mW), func FF 0.74%, shift SS 1.09%, shift FF 0.73%; power and ir pass | run 014, sign-off ir; run 012, `signoff/ir` |
 | DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 012 |
 | Clocks, top | port registers near the mean arrival, clock slew | 1 port register 1.1 ps over; 21 clock pins over 60 ps at TT (open) | run 012 |
-| Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 012, `make own-checks` |
-| Flat timing through the hierarchy | met | func SS setup -12.5 ps, func FF hold -25.1 ps, shift and capture SS setup -274 ps on the bypassed reset (open) | run 012, `make own-checks` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top in parts only (not PASS) | run 009; run 012 |
+| Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 014, `make own-checks` |
+| Flat timing through the hierarchy | met | func SS setup +5.1 ps and hold +8.2 ps; func FF hold -6.7 ps; shift and capture SS setup -341.2 ps at u_slice_4/u_drain.reserved[2]_reg/D (path not yet read; run 012's -274 ps was the bypassed reset) and FF hold -14.8 ps (open) | run 014, `make own-checks` |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top in parts only (not PASS) | run 009; run 014 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -76,22 +77,36 @@ the slice from RTL to GDS, views and a recorded sign-off run.
 
 Closed since run 011: the top's routing (0 markers), its final database, netlist, SPEF
 and GDS, its sign-off placement, grid, macros, routing, drc, lvs, power and ir with
-all four IR variants, the scan shift simulation of the final top netlist, the skew,
-SLVT and hold-buffer checks of the top, and review row R4.
+all four IR variants, the scan shift simulation of the final top netlist, the SLVT and
+hold-buffer checks of the top, and review row R4.
+
+Closed since run 012 (run 014): the functional mode's setup and hold at every corner in
+sign-off, after a shorter top clock tree (the latency balancer's chains ahead of the
+clock muxes taken out, a buffer on each mux output, clock wires buffered to 80 um); an
+ECO stage that repairs slew, setup and hold on the extracted wires and routes the whole
+design again to 0 markers; and the top's gate-level simulation (gatesim passes 24 of 24),
+now that the top bench switches the RTL's assertions on once a core reset has acted.
 
 Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
 next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
-top's hold: at the slices' core_valid inputs, whose setup and hold slack together leave
-about 11 ps, so the top's clock tree must get shorter, at the crossbar's midpoint skids,
-and in the test modes at the column 3 slices' core inputs (run 012); the top's slew on 63
-pins and the ECO that would repair it, whose route stopped at DRT-1231 and then held 497
-markers (run 012); the top's gate-level simulation, which stops on a slice assertion from
-random starts; equiv and rtl on the restitched slice scan inputs and the crossbar skids'
-bit 77; the bypassed reset in shift and capture in flat timing (-274 ps); a whole
-sign-off run of the top; the clocks check of the top (one port register, clock slew at
-TT); review rows R3 and R7. The mutant survivors at the top are the test-clock muxes (scan is stitched
-only at layout), a bank clock inversion, the distance-2 stall compare (which the pipeline
-model shows unreachable from the ports), a rounding bit and a drain slot select.
+top's hold at FF in shift and capture on 142 AXI input endpoints (-11.3 ps), which the
+flow, repairing the functional mode alone, does not see (run 014); the top's slew on 33
+pins (run 014); the core skew through the hierarchy, 118.4 ps at SS against 100 ps with
+the shorter tree (93.7 ps in run 012); flat timing in shift and capture (-341.2 ps setup,
+-14.8 ps hold) and func FF hold (-6.7 ps); equiv and rtl, whose pending rows are marked
+'tool:' (the command cannot name the slice scan inputs that the top's scan stitching
+rewires, and reads the slice RTL's constant xbs_flit[77] against a free macro pin; the
+scan shift simulation stands in for the first); the top's clocks check on run 014;
+levels, while the slice is OPEN; a whole sign-off run of the top; review rows R3 and R7.
+The mutant survivors at the top are the test-clock muxes (scan is stitched only at
+layout), a bank clock inversion, the distance-2 stall compare (which the pipeline model
+shows unreachable from the ports), a rounding bit and a drain slot select.
+
+The slice RTL's assertions (`rdu_drain.sv`, `rdu_accum.sv`) assume that the
+reset-state register reads high before any reset: from a random start they can fire
+before the reset has acted. The top bench switches assertions off until then; a fix in
+the RTL itself changes the slice's synthesized netlist (by 107 cells, as ABC maps it) and
+so waits for the next slice rebuild.
 
 ## Building
 
