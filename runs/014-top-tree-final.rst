@@ -107,8 +107,8 @@ The sign-off command ran on this database in parts, each with ``--only``, its ow
   functional mode within its margin, and sign-off's func hold passes at every corner.
 * The core skew through the hierarchy grew from 93.7 to 118.4 ps at SS. Already at
   global route the tree stage's report showed a spread of 102.6 ps (top 0 up to 856.9 ps,
-  top 3 down to 754.3 ps, the AXI registers 29.6 ps after column 3). The columns are
-  balanced by their means, and without the latency balancer's chains the spread inside
-  a column is no longer evened out; the skew is the next step of the tree.
+  top 3 down to 754.3 ps, the AXI registers 29.6 ps after column 3). Its cause inside the
+  columns is not yet read; the tree stage balances the columns by their means alone,
+  which leaves such spreads open. The skew is the next step of the tree.
 * The test modes' hold misses are AXI input ports clocked by ``clk_test``; the flow and
   the ECO repair hold in the functional mode alone.
