@@ -42,9 +42,11 @@ fix.
      - ``clk_axi`` is an input from the chip's clock generator, with its edges on every
        other ``clk_core`` edge (integration notes).
      - Sign-off timing of the ``axi_`` ports against ``clk_axi``; the bench clock generator.
-       Run 012's sign-off slack (in parts, on the routed top without ECO repair) meets
-       setup everywhere and has no hold miss at an ``axi_`` port; the row stays open until
-       a whole sign-off run of the top passes slack.
+       Run 014's sign-off slack (in parts) meets setup and hold in the functional mode
+       at every corner, the ``axi_`` ports included; in shift and capture at FF the
+       ``axi_wdata`` and ``axi_wstrb`` inputs miss hold by up to 11.3 ps while ``clk_test``
+       clocks the AXI registers. The row stays open until a whole sign-off run of the top
+       passes slack.
        Due in the first full pass, since sign-off timing needs the routed top.
    * - R4
      - The AXI registers had no test clock, so they could not shift.
