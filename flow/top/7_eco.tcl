@@ -116,18 +116,19 @@ global_route -start_incremental
 set before [cell_places]
 
 # Slew and capacitance on the extracted wires; the test inputs are left
-# free so that scan paths are repaired too.
-if {$electrical_before > 0} {
-  unset_case_analysis $held_inputs
-  repair_design
-  set_case_analysis 0 $held_inputs
-}
-if {$setup_before < 0.0} {
+# free so that scan paths are repaired too. Repair without a margin left 33
+# pins over the slew limit in sign-off after the second route (run 014,
+# worst 0.375 ns against 0.32 ns), so it repairs to a margin below the limit.
+unset_case_analysis $held_inputs
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 $held_inputs
+# Slack is read again after each repair, since buffers on slow nets change it.
+if {[lindex [worst_slacks] 0] < 0.0} {
   unset_dont_use [get_lib_cells $slvt_cells]
   repair_timing -setup -setup_margin 0.0
   set_dont_use [get_lib_cells $slvt_cells]
 }
-if {$hold_before < 0.0} {
+if {[lindex [worst_slacks] 1] < 0.0} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells $hold_cells]

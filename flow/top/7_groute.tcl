@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 source flow/top/closure.tcl
 
 read_top_corners
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_test_hold.odb
 
 set_top_parasitics
 read_propagated_sdc func

@@ -24,6 +24,26 @@ proc read_top_corners {} {
   }
 }
 
+# One corner alone, for a session that judges hold in a test mode. With
+# both corners loaded, a generated clock's latency at FF takes the slow
+# corner's delay up to its source pin, and the phase clocks are generated.
+proc read_top_corner {corner} {
+  global repair_vts macro_libs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  set kit_corner [dict get {slow SS fast FF} $corner]
+  set slice_lib $::env([dict get {slow SLICE_LIB fast SLICE_LIB_FAST} $corner])
+  define_corners $corner
+  foreach vt $repair_vts {
+    foreach lib [kit_liberty $kit_corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $slice_lib
+}
+
 # The platform's clock wire is 51 ohm/um. The tree is routed on M4 to M7,
 # so the clock estimate takes the M5 values.
 proc set_top_parasitics {} {

@@ -96,6 +96,13 @@ set slice_register_skew 30.0
 # ---------------------------------------------------------------------------
 set setup_margin       10.0
 set hold_margin        5.0
+# Hold margin of the shift-mode repair at FF (6_test_hold.tcl). Run 014
+# read -11.3 ps in sign-off where no stage repaired that mode; the margin
+# covers the change from the placed estimate to the extracted wires.
+set test_hold_margin   10.0
+# Slew and capacitance margin, in percent of the Liberty limits, of the
+# ECO's repair on the extracted wires (7_eco.tcl).
+set eco_slew_margin    20
 # Hold repair picks the hold buffer with the most delay per area. Offered
 # HB3xp67 and HB4xp67 as well, it put HB4xp67 (37 ps at FF) on paths that
 # needed under 20 ps, and the hold buffer area at the tree rose from 317 to

@@ -41,7 +41,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-groute top-route top-eco top-final top-reports top-gds top-image top-early top-clean
+        top-test-hold top-groute top-route top-eco top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -168,13 +168,26 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.hash
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 
+# Hold in shift mode at FF, in a session with that corner alone
+$(eval $(call content_stamp,$(TOP_BUILD)/6_test_hold.hash, \
+  $(TOP_BUILD)/6_cts.odb $(TOP_SLICE_LIB_FAST) flow/top/6_test_hold.tcl $(TOP_CLOSURE) \
+  constraints/$(TOP_DESIGN)/shift.sdc $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS)))
+
+$(TOP_BUILD)/6_test_hold.odb: $(TOP_BUILD)/6_test_hold.hash
+	$(call run_logged,$(TOP_LOGS)/6_test_hold.log,$(TOP_ENV) \
+	  $(OPENROAD) -no_init -exit flow/top/6_test_hold.tcl)
+	@cat $(TOP_BUILD)/6_test_hold.metrics
+
+top-test-hold: $(TOP_BUILD)/6_test_hold.odb
+
 # ---------------------------------------------------------------------------
 # 7 Routing
 # ---------------------------------------------------------------------------
 # Global routing stops on overflow, so detailed routing starts only from a
 # clean global route.
 $(eval $(call content_stamp,$(TOP_BUILD)/7_groute.hash, \
-  $(TOP_BUILD)/6_cts.odb flow/top/7_groute.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) \
+  $(TOP_BUILD)/6_test_hold.odb flow/top/7_groute.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) \
   $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
