@@ -43,8 +43,179 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------------------
+# Clock cells on the M5 strap pairs
+# ---------------------------------------------------------------------------
+# Each M2 rail reaches M5 through one stack of V2 to V4 cuts at each M5
+# strap (46 ohm), and the 18 nm rail itself has 46 ohm/um. In run 009 the
+# bank clock buffer stood 2 um from the nearest stack, with the bank halo
+# on its other side, and the slice dropped 0.52% on VDD and 0.58% on VSS
+# there against 0.4%. Every clock driver is therefore moved along its row
+# to stand centred on the nearest strap pair, and held there while the
+# other cells are legalized around it.
+proc strap_pairs {} {
+  global block dbu
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend straps [list $name [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  # A pair is a VDD and a VSS strap of the cell grid, 0.192 um apart; the
+  # bank grid's straps stand 0.54 um apart and are left out.
+  set pairs {}
+  foreach vdd $straps {
+    lassign $vdd net x0 y0 y1
+    if {$net ne "VDD"} continue
+    foreach vss $straps {
+      lassign $vss other x1 z0 z1
+      if {$other ne "VSS" || abs($x1 - $x0) > 0.25 * $dbu} continue
+      set low [expr {max($y0, $z0)}]
+      set high [expr {min($y1, $z1)}]
+      if {$high > $low} {
+        lappend pairs [list [expr {($x0 + $x1) / 2}] $low $high]
+      }
+    }
+  }
+  return $pairs
+}
+
+proc row_at {x0 y0 x1} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      return $row
+    }
+  }
+  return ""
+}
+
+# Moves inst so that its centre stands over a strap pair in the row at y,
+# the nearest pair first and up to 6 um away where a nearer one is taken,
+# and holds it there. Returns 0 where no pair and row take it.
+proc place_on_strap {inst y {centre ""}} {
+  global strap_pairs held_on_straps dbu
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  if {$centre eq ""} {
+    lassign [$inst getLocation] x
+    set centre [expr {$x + $width / 2}]
+  }
+  set candidates {}
+  foreach pair $strap_pairs {
+    lassign $pair pair_x low high
+    if {$low > $y || $high < $y + $height} continue
+    set distance [expr {abs($pair_x - $centre)}]
+    if {$distance <= 6.0 * $dbu} {
+      lappend candidates [list $pair_x $distance]
+    }
+  }
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set pair_x [lindex $candidate 0]
+    set row [row_at [expr {$pair_x - $width}] $y [expr {$pair_x + $width}]]
+    if {$row eq ""} continue
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + round(double($pair_x - $width / 2 - $origin) / $site) * $site}]
+    if {![place_is_free $x $y $width $height]} continue
+    $inst setLocation $x $y
+    $inst setOrient [$row getOrient]
+    $inst setPlacementStatus FIRM
+    lappend held_on_straps $inst
+    return 1
+  }
+  return 0
+}
+
+proc place_is_free {x y width height} {
+  foreach other [concat $::held_on_straps $::fixed_cells] {
+    lassign [$other getLocation] ox oy
+    if {$oy == $y && $ox < $x + $width && $ox + [[$other getMaster] getWidth] > $x} {
+      return 0
+    }
+  }
+  foreach box $::blocked_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x + $width && $bx1 > $x && $by0 < $y + $height && $by1 > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every cell that drives a clock net, but the registers' own pins
+proc clock_drivers {} {
+  global block
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      if {[[$inst getMaster] isSequential]} continue
+      lappend drivers $inst
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc hold_clock_drivers_on_straps {} {
+  global held_on_straps
+  set moved 0
+  set left 0
+  foreach inst [clock_drivers] {
+    if {[lsearch -exact $held_on_straps $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    if {[place_on_strap $inst $y]} {
+      incr moved
+    } else {
+      incr left
+    }
+  }
+  utl::info FLW 66 "clock drivers on strap pairs: $moved moved, $left left in place"
+}
+
+proc release_strap_holds {} {
+  global held_on_straps
+  foreach inst $held_on_straps {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set strap_pairs [strap_pairs]
+set held_on_straps {}
+# Taps and other fixed cells, and the blockages and bank halos, are kept
+# clear of a held cell.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed_cells $inst
+  }
+}
+set blocked_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach bank [bank_instances] {
+  set box [$bank getBBox]
+  set halo [expr {round($bank_halo * $dbu)}]
+  lappend blocked_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+utl::info FLW 67 "[llength $strap_pairs] M5 strap pairs of the cell grid"
+
 # The tree is legalized before its branches are measured. Measured at the
 # builder's own places, the balance was lost by 20 ps in legalization.
+detailed_placement
+hold_clock_drivers_on_straps
 detailed_placement
 estimate_parasitics -placement
 
@@ -187,28 +358,42 @@ proc branch_arrivals {{corner slow}} {
 # ---------------------------------------------------------------------------
 # The banks are hung on the tree before the branches are balanced, as their
 # buffers load the trunk net that they tap and delay every branch below it.
-# Each bank clock pin loads 25 fF, so every bank gets a buffer of its own
-# beside its two clock pins.
+# Each bank clock pin loads 25 fF and gets a buffer of its own, so that no
+# rail stack carries the current of both (run 009: one buffer for both
+# pins drew 28 uW through one stack). The read clock's buffer stands in the
+# row of the pins or below, the write clock's at least two rows lower, so
+# that the two share no rail, each centred on a strap pair near the pins.
 set bank_buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
+set row_height [$bank_buffer_master getHeight]
 set bank_buffers {}
 foreach {read_clock write_clock} $bank_clock_pins {
-  set x 0
-  set y 0
+  set box [$read_clock getBBox]
+  set core_y [[$block getCoreArea] yMin]
+  set row_index [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $row_height}]
   foreach iterm [list $read_clock $write_clock] {
     set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 4}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 4}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set index [llength $bank_buffers]
+    set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
+    set placed 0
+    # Rows two apart share no rail; a row whose pairs are taken by the
+    # tree's buffers gives way to the next one down.
+    for {set try 0} {$try < 6 && !$placed} {incr try} {
+      set row_y [expr {$core_y + $row_index * $row_height}]
+      $buffer setLocation $pin_x $row_y
+      $buffer setPlacementStatus PLACED
+      set placed [place_on_strap $buffer $row_y $pin_x]
+      incr row_index -2
+    }
+    if {!$placed} {
+      utl::error FLW 68 "no strap pair and row for bank_clock_buffer_$index"
+    }
+    set net [odb::dbNet_create $block bank_clock_$index]
+    $net setSigType CLOCK
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    odb::dbITerm_connect $iterm $net
+    lappend bank_buffers $buffer
   }
-  set index [llength $bank_buffers]
-  set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block bank_clock_$index]
-  $net setSigType CLOCK
-  odb::dbITerm_connect [$buffer findITerm Y] $net
-  odb::dbITerm_connect $read_clock $net
-  odb::dbITerm_connect $write_clock $net
-  lappend bank_buffers $buffer
 }
 detailed_placement
 
@@ -294,6 +479,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
+release_strap_holds
 check_placement -verbose
 require_legal_banks [notch_box]
 global_connect
