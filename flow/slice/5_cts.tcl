@@ -96,9 +96,14 @@ proc row_at {x0 y0 x1} {
 }
 
 # Moves inst so that its centre stands over a strap pair in the row at y,
-# the nearest pair first and up to 6 um away where a nearer one is taken,
-# and holds it there. Returns 0 where no pair and row take it.
-proc place_on_strap {inst y {centre ""}} {
+# the nearest pair first and up to reach um away where a nearer one is
+# taken, and holds it there. Where sinks gives the box of the cell's loads
+# (x0 x1), no pair is taken that stands further from that box than the
+# cell does: in the first form of this stage a tree buffer whose eleven
+# registers spread 24 um across two banks went 2 um further from them, and
+# their clock slew rose from 47 to 78 ps at SS (75 ps at TT in sign-off,
+# against 60 ps). Returns 0 where no pair and row take it.
+proc place_on_strap {inst y reach {centre ""} {sinks ""}} {
   global strap_pairs held_on_straps dbu
   set master [$inst getMaster]
   set width  [$master getWidth]
@@ -112,9 +117,9 @@ proc place_on_strap {inst y {centre ""}} {
     lassign $pair pair_x low high
     if {$low > $y || $high < $y + $height} continue
     set distance [expr {abs($pair_x - $centre)}]
-    if {$distance <= 6.0 * $dbu} {
-      lappend candidates [list $pair_x $distance]
-    }
+    if {$distance > $reach * $dbu} continue
+    if {$sinks ne "" && [box_distance $pair_x $sinks] > [box_distance $centre $sinks]} continue
+    lappend candidates [list $pair_x $distance]
   }
   foreach candidate [lsort -integer -index 1 $candidates] {
     set pair_x [lindex $candidate 0]
@@ -131,6 +136,34 @@ proc place_on_strap {inst y {centre ""}} {
     return 1
   }
   return 0
+}
+
+proc box_distance {x box} {
+  lassign $box x0 x1
+  if {$x < $x0} {
+    return [expr {$x0 - $x}]
+  }
+  if {$x > $x1} {
+    return [expr {$x - $x1}]
+  }
+  return 0
+}
+
+# Horizontal extent of the loads on the clock net that inst drives
+proc sink_span {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set xs {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set box [$load getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength $xs]} {
+      return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+  }
+  return ""
 }
 
 proc place_is_free {x y width height} {
@@ -173,7 +206,7 @@ proc hold_clock_drivers_on_straps {} {
   foreach inst [clock_drivers] {
     if {[lsearch -exact $held_on_straps $inst] >= 0} continue
     lassign [$inst getLocation] x y
-    if {[place_on_strap $inst $y]} {
+    if {[place_on_strap $inst $y $::tree_strap_reach "" [sink_span $inst]]} {
       incr moved
     } else {
       incr left
@@ -188,6 +221,13 @@ proc release_strap_holds {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Furthest move along a row, in um, that puts a clock driver on a strap
+# pair: half a strap pitch and a little for the tree's cells, which also
+# never move away from their loads, and further for the bank clock
+# buffers, whose rows beside the pins are partly taken.
+set tree_strap_reach 1.6
+set bank_strap_reach 6.0
 
 set strap_pairs [strap_pairs]
 set held_on_straps {}
@@ -382,7 +422,7 @@ foreach {read_clock write_clock} $bank_clock_pins {
       set row_y [expr {$core_y + $row_index * $row_height}]
       $buffer setLocation $pin_x $row_y
       $buffer setPlacementStatus PLACED
-      set placed [place_on_strap $buffer $row_y $pin_x]
+      set placed [place_on_strap $buffer $row_y $bank_strap_reach $pin_x]
       incr row_index -2
     }
     if {!$placed} {

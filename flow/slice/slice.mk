@@ -118,12 +118,16 @@ $(SLICE_BUILD)/6_groute.odb: $(SLICE_BUILD)/6_groute.hash
 
 slice-groute: $(SLICE_BUILD)/6_groute.odb
 
+# Detailed routing runs on more threads than the other stages: on four it
+# took 95 minutes (run 015). The count is pinned, as the result follows it.
+SLICE_ROUTE_THREADS := 12
+
 $(eval $(call content_stamp,$(SLICE_BUILD)/6_route.hash, \
   $(SLICE_BUILD)/6_groute.odb flow/slice/6_droute.tcl $(SLICE_SETTINGS) $(COMMON_TCL), \
-  $(OPENROAD_VERSION) threads $(THREADS)))
+  $(OPENROAD_VERSION) threads $(SLICE_ROUTE_THREADS)))
 
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.hash
-	$(call run_logged,$(SLICE_LOGS)/6_route.log,$(SLICE_ENV) \
+	$(call run_logged,$(SLICE_LOGS)/6_route.log,$(SLICE_ENV) THREADS=$(SLICE_ROUTE_THREADS) \
 	  $(OPENROAD) -no_init -exit flow/slice/6_droute.tcl)
 
 slice-route: $(SLICE_BUILD)/6_route.odb
