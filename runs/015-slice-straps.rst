@@ -56,7 +56,7 @@ Flow figures at the final stage (``7_final.func.metrics``), run 009 and this run
    clock_pin_slew_max_ps     47.1       78.0
 
 Detailed routing came back to 0 markers. The clock pin slew at SS rose from 47.1 to
-78.0 ps; its cause is not yet read, and the sign-off clocks check judges it at TT.
+78.0 ps; section 3 gives its cause.
 
 3 Sign-off
 ==========
@@ -74,7 +74,28 @@ power,ir -j 1`` with its own ``--out`` (``r15-ir-VARIANT``), pass:
 Run 009 read func SS 0.52% / 0.58% and func FF 0.54% / 0.61%. The three pending rows of
 the slice's drop were taken out.
 
+The whole run (``signoff run signoff/rdu_slice.toml -j 4``, started once the pending rows
+were out) ended SIGNOFF FAIL: 27 checks passed, ``clocks`` failed. Its lines:
+
+.. code-block:: text
+
+   fail slew/func/TT: 75.187 ps (at most 60), u_accum.h2_data[14]_reg/CLK; 9 of 4034 pins over
+        (the same in shift and capture)
+   pass port_skew/func/SS/clk_core: 0.012265 ns (at most 0.0588)
+   pass setup/func/SS: 0.048451 ns, core_valid[3] to u_input.port_count[43]_reg/D
+   pass hold/func/FF: 0.004744 ns, scan_in[2] to u_send.u_skid.main_data[45]_reg/SI
+   pass drop/VDD 0.30414 %, drop/VSS 0.33043 % (at most 0.4)
+   pass mutants: 96.667 % of all, 100 % of control; coverage: lines 100 %, branches 99.187 %
+   pass drc, lvs, equiv, rtl, gatesim, electrical, record
+
+The nine pins are the eleven registers of one leaf net,
+``clknet_3_5__leaf_u_accum.h2_clk``, which spread 24 um across two banks
+(x 92.5 to 116.5 um). Its buffer ``clkbuf_3_5__f_u_accum.h2_clk`` stood at x 92.07 um in
+run 009 and was moved 2 um west, away from its registers, to the strap pair at 90.58 um;
+no other net passed 60 ps. Run 017 limits the move to 1.6 um and forbids any move away
+from a driver's loads.
+
 4 Not Checked
 =============
 
-The cause of the clock pin slew rise was not read.
+The top was not built on these views to its end (run 016 stopped in detailed routing).

@@ -181,3 +181,25 @@ levels from the freeze on.
      - 0 (router, after the ECO)
      - 4,570 (final)
      - ``014-top-tree-final.rst``
+   * - 015
+     - slice
+     - 4282e19
+     - final database, GDS and views; IR variants and a whole sign-off run (FAIL on clocks)
+     - +48.7 (final)
+     - 0
+     - +4.9 (final, FF)
+     - 0
+     - 0 (router)
+     - 4,352 (final)
+     - ``015-slice-straps.rst``
+   * - 016
+     - top
+     - 0be8857
+     - global route; stopped in detailed route
+     - +10.0 (global route)
+     - 0
+     - +5.0 (global route, FF)
+     - 0
+     - .
+     - 4,671 (global route)
+     - ``016-top-test-hold.rst``
