@@ -203,3 +203,14 @@ levels from the freeze on.
      - .
      - 4,671 (global route)
      - ``016-top-test-hold.rst``
+   * - 017
+     - slice
+     - 962cd43
+     - final database, GDS and views; whole sign-off run SIGNOFF PASS; IR variants (func FF over)
+     - +38.2 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,347 (final)
+     - ``017-slice-straps-bounded.rst``

@@ -10,17 +10,23 @@ with full scan on four staggered shift phases.
 
 The picture shows the routed top (run 014): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
-with its fill) in the spine between the rows and the channels. Below is the routed slice
-of run 009, with the notch at the south-east corner and the four banks north of it.
+with its fill) in the spine between the rows and the channels. It holds the slice of run
+009. Below is the routed slice of run 017, with the notch at the south-east corner and
+the four banks north of it.
 
 ![Routed rdu_slice](doc/images/rdu_slice.png)
 
 ## Targets and results
 
-The design is **not signed off**. The slice's whole `signoff` run (run 009, commit
-627af95) is SIGNOFF OPEN: every check passes except its static IR drop, which stands in
-`signoff/pending`. The top's latest database is run 014 (flow of commit abaf68d, on the
-slice views of run 009): a shorter clock tree, an ECO that repairs on the extracted wires
+The design is **not signed off**. The slice is: its whole `signoff` run on run 017
+(commit 962cd43) is **SIGNOFF PASS**, 28 checks passed and none failed, after its clock
+drivers were put on the M5 strap pairs (static drop 0.37% / 0.33% at TT, against 0.52% /
+0.58% in run 009). Of its four IR variants, func FF misses by 0.006 points (0.406% on VDD)
+and stands in `signoff/pending`. No top has been built on run 017's slice yet. The top
+flow now also repairs hold in shift mode and repairs slew to a margin in its ECO; its run
+on run 015's slice (run 016) reached global route and was stopped for the slice change.
+The top's latest complete database is still run 014 (flow of commit abaf68d, on the slice
+views of run 009), and every top figure below comes from it or earlier: a shorter clock tree, an ECO that repairs on the extracted wires
 and routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
 Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
 functional mode meets setup and hold at every corner; size, structure, crossings,
@@ -34,17 +40,18 @@ recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, 627af95 |
-| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL, synthesized and final slice netlists | run 009, 627af95 |
-| Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 009, 627af95 |
-| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top pass in CI | run 009; CI, e907f6f |
+| Bench runs on RTL and netlists | all pass | bench 15 of 15, gatesim 24 of 24 on the synthesized and final slice netlists | run 017, 962cd43 |
+| Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 017, 962cd43 |
+| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top pass in CI | run 017; CI, e907f6f |
 | Slice cells at first synthesis | nearest 24,000 | 29,316 at LANES 2 (18,557 at 1) | run 009; run 001 |
-| Setup and hold, slice, every mode and corner | met | setup +39.1 ps, hold +6.1 ps (FF), sign-off | run 009, 627af95 |
-| Skew, slice | 100 ps through the hierarchy | 30.6 ps inside the slice at SS (flow) | run 009, 627af95 |
-| DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 009, 627af95 |
-| IR drop, slice share | 0.4% at 1x load | func TT 0.52% VDD, 0.58% VSS; func SS 0.52%, 0.58%; func FF 0.54%, 0.61% (open); shift SS 0.19%, 0.20%; shift FF 0.20%, 0.21% | run 009; `signoff/ir`, 627af95 |
-| SLVT share, slice | at most 28% | 0.49% | run 009, 627af95 |
-| Hold buffers, slice | under 8% of cell area | 5.23% | run 009, 627af95 |
-| Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 009, 627af95 |
+| Setup and hold, slice, every mode and corner | met | setup +38.2 ps (SS), hold +7.1 ps (FF), sign-off | run 017, 962cd43 |
+| Skew, slice | 100 ps through the hierarchy | 32.5 ps inside the slice at SS (flow); port skew 18.6 ps (sign-off, limit 58.8) | run 017, 962cd43 |
+| Clock slew, slice | 60 ps at TT | 38.5 ps (sign-off clocks; run 015: 75.2 ps, fixed in run 017) | run 017, 962cd43 |
+| DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 017, 962cd43 |
+| IR drop, slice share | 0.4% at 1x load | func TT 0.37% VDD, 0.33% VSS; func SS 0.37%, 0.33%; func FF 0.41%, 0.36% (open); shift SS 0.12%, 0.12%; shift FF 0.13%, 0.13% | run 017; `signoff/ir`, 962cd43 |
+| SLVT share, slice | at most 28% | 0.17% | run 017, 962cd43, own check |
+| Hold buffers, slice | under 8% of cell area | 5.26% | run 017, 962cd43, own check |
+| Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 (placement unchanged in run 014) |
 | Setup and hold, top, every mode and corner | met | func met at SS, TT and FF (flow: setup +33.3 ps SS, hold +1.9 ps FF); setup met in every mode; hold -11.3 ps at FF in shift and capture on 142 AXI input endpoints (open) | run 014, abaf68d, sign-off slack |
@@ -58,7 +65,7 @@ recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 | Clocks, top | port registers near the mean arrival, clock slew | 1 port register 1.1 ps over; 21 clock pins over 60 ps at TT (open) | run 012 |
 | Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 014, `make own-checks` |
 | Flat timing through the hierarchy | met | func SS setup +5.1 ps and hold +8.2 ps; func FF hold -6.7 ps; shift and capture SS setup -341.2 ps at u_slice_4/u_drain.reserved[2]_reg/D (path not yet read; run 012's -274 ps was the bypassed reset) and FF hold -14.8 ps (open) | run 014, `make own-checks` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice OPEN (ir); top in parts only (not PASS) | run 009; run 014 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS; top in parts only (not PASS) | run 017, 962cd43; run 014 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -80,6 +87,12 @@ and GDS, its sign-off placement, grid, macros, routing, drc, lvs, power and ir w
 all four IR variants, the scan shift simulation of the final top netlist, the SLVT and
 hold-buffer checks of the top, and review row R4.
 
+Closed since run 014 (runs 015 to 017): the slice's static drop at TT, with every clock
+driver of the slice's tree on an M5 strap pair and a buffer for each bank clock pin; the
+slice's whole sign-off run, SIGNOFF PASS (run 017); the top flow's shift-mode hold repair
+at FF, which took the placed top's shift-mode hold from -9.8 to +10.0 ps (run 016, to
+global route only).
+
 Closed since run 012 (run 014): the functional mode's setup and hold at every corner in
 sign-off, after a shorter top clock tree (the latency balancer's chains ahead of the
 clock muxes taken out, a buffer on each mux output, clock wires buffered to 80 um); an
@@ -87,17 +100,22 @@ ECO stage that repairs slew, setup and hold on the extracted wires and routes th
 design again to 0 markers; and the top's gate-level simulation (gatesim passes 24 of 24),
 now that the top bench switches the RTL's assertions on once a core reset has acted.
 
-Open: the slice's static drop at the bank clock buffers (0.52% / 0.58% against 0.4%; the
-next step is one buffer per bank clock pin, each over an M5 strap pair, run 009); the
-top's hold at FF in shift and capture on 142 AXI input endpoints (-11.3 ps), which the
-flow, repairing the functional mode alone, does not see (run 014); the top's slew on 33
+Open: a top built on run 017's slice, and its whole sign-off run, which the levels check
+needs; the slice's func FF IR variant (0.406% on VDD at a tree buffer with no strap pair
+within reach, run 017); on run 014, the top's hold at FF in shift and capture on 142 AXI
+input endpoints (-11.3 ps), which the flow repaired in the functional mode alone (the new
+shift-mode stage is not yet measured on a final top); the top's hold buffer area, 7.80%
+at global route in run 016 after that stage, before the ECO adds its own; the top's slew on 33
 pins (run 014); the core skew through the hierarchy, 118.4 ps at SS against 100 ps with
-the shorter tree (93.7 ps in run 012); flat timing in shift and capture (-341.2 ps setup,
+the shorter tree (93.7 ps in run 012), set by outlying registers such as one 67 um from
+its leaf buffer behind two wire-length repair buffers (diagnosis in
+[runs/016-top-test-hold.rst](runs/016-top-test-hold.rst)); flat timing in shift and capture (-341.2 ps setup,
 -14.8 ps hold) and func FF hold (-6.7 ps); equiv and rtl, whose pending rows are marked
 'tool:' (the command cannot name the slice scan inputs that the top's scan stitching
 rewires, and reads the slice RTL's constant xbs_flit[77] against a free macro pin; the
 scan shift simulation stands in for the first); the top's clocks check on run 014;
-levels, while the slice is OPEN; a whole sign-off run of the top; review rows R3 and R7.
+the 'tool:' rows, not tried again with the current command, since no top final netlist
+was at hand; review rows R3 and R7.
 The mutant survivors at the top are the test-clock muxes (scan is stitched only at
 layout), a bank clock inversion, the distance-2 stall compare (which the pipeline model
 shows unreachable from the ports), a rounding bit and a drain slot select.
@@ -105,8 +123,8 @@ shows unreachable from the ports), a rounding bit and a drain slot select.
 The slice RTL's assertions (`rdu_drain.sv`, `rdu_accum.sv`) assume that the
 reset-state register reads high before any reset: from a random start they can fire
 before the reset has acted. The top bench switches assertions off until then; a fix in
-the RTL itself changes the slice's synthesized netlist (by 107 cells, as ABC maps it) and
-so waits for the next slice rebuild.
+the RTL itself changes the slice's synthesized netlist (by 107 cells, as ABC maps it), and
+runs 015 and 017 rebuilt the slice from the frozen RTL without it.
 
 ## Building
 
