@@ -77,6 +77,9 @@ fix.
        both corners. Due in the first full pass for sign-off. Run 012: the top's sign-off
        ``ir`` passes at the default load and in all four variants (1.09% at SS, 0.74% at
        FF, both loads); the row stays open on the slice's functional load (run 009).
+       Run 017: the slice's ``ir`` passes in its whole run (0.37% VDD, 0.33% VSS at TT)
+       and in three of its four variants; it stays open on the functional load at FF
+       (0.406% on VDD against 0.4%), and on a top built on that slice.
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank
        at edge 8, so a contribution seven cycles behind lost its predecessor's sum.
