@@ -26,9 +26,9 @@ and stands in `signoff/pending`. No top has been built on run 017's slice yet. T
 flow now also repairs hold in shift mode and repairs slew to a margin in its ECO; its run
 on run 015's slice (run 016) reached global route and was stopped for the slice change.
 The top's latest complete database is still run 014 (flow of commit abaf68d, on the slice
-views of run 009), and every top figure below comes from it or earlier: a shorter clock tree, an ECO that repairs on the extracted wires
-and routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
-Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
+views of run 009): a shorter clock tree, an ECO that repairs on the extracted wires and
+routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
+Every top figure below comes from it or an earlier run. Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
 functional mode meets setup and hold at every corner; size, structure, crossings,
 placement, grid, macros, routing, lvs, parasitics, corners, power, ir and gatesim pass;
 hold in the test modes at FF, slew, equiv, rtl and levels miss (see the table).
