@@ -4,9 +4,9 @@
 # The routed top is timed in functional mode at SS and FF on its extracted
 # wires. Where slew, capacitance, setup or hold is missed, repair runs, the
 # cells it adds or changes are legalized while every other cell stays where
-# it is, and detailed routing runs again on the nets that changed (over the
-# whole design from the global routes if that fails). Without a miss or a
-# marker the routed database passes on unchanged.
+# it is, and detailed routing runs again over the whole design from the
+# global routes. Without a miss or a marker the routed database passes on
+# unchanged.
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
@@ -114,19 +114,6 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 set before [cell_places]
-# The nets of every cell, so that the nets of a cell that repair removes
-# can be routed again.
-set before_nets {}
-foreach inst [$block getInsts] {
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend names [$net getName]
-    }
-  }
-  dict set before_nets [$inst getName] $names
-}
 
 # Slew and capacitance on the extracted wires; the test inputs are left
 # free so that scan paths are repaired too. Repair without a margin left 33
@@ -179,12 +166,6 @@ dict for {name entry} $after {
 foreach name [dict keys $before] {
   if {![dict exists $after $name]} {
     utl::info FLW 201 "repair removed $name"
-    foreach net_name [dict get $before_nets $name] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL"} {
-        dict set touched $net_name $net
-      }
-    }
   }
 }
 set touched [dict merge $touched $marked]
@@ -193,87 +174,42 @@ utl::info FLW 202 "[dict size $touched] nets to route again"
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-# The touched nets and the nets of the routing stage's markers lose their
-# wires, and detailed routing runs again with every other net's wires kept.
-# In run 012 such a route of 1,403 touched nets stopped at DRT-1231 on a scan
-# enable pin, and a retry that routed that pin's net again held 497 markers
-# (M1 and M2 spacing between the rails and clock nets) for eighteen
-# iterations. From run 014 on, the ECO destroyed every wire and routed the
-# whole design again, which doubled the detailed-routing time (the routing
-# stage alone took about 100 minutes on 12 threads in run 018). Now the route of
-# the touched nets comes first, and only if it stops with an error or leaves
-# a marker are the wires of every net destroyed and the whole design routed
-# again from the global routes, as before.
+# In run 012 the route of the 1,403 touched nets alone stopped at DRT-1231
+# on a scan enable pin, and a retry that routed that pin's net again held
+# 497 markers (M1 and M2 spacing between the rails and clock nets) for
+# eighteen iterations. Here the wires of every net are destroyed, and
+# detailed routing runs over the whole design from the global routes, as
+# the routing stage does.
 global_route -end_incremental
-
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  return $destroyed
 }
-
-# The router writes one block of lines per marker, each opened by its rule.
-proc count_markers {file_name} {
-  set markers 0
-  if {[file exists $file_name]} {
-    set handle [open $file_name r]
-    foreach line [split [read $handle] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $handle
-  }
-  return $markers
-}
-
-# The router's output is kept as well; tee takes the command as a list,
-# since it substitutes no variables.
-proc route_all_nets {log_name} {
-  global build_dir drc_file
-  file delete -force $drc_file
-  tee -file $build_dir/$log_name [list detailed_route -output_drc $drc_file -verbose 1 \
-    -droute_end_iter 30]
-}
+utl::info FLW 213 "wires of $destroyed nets destroyed; routing the whole design again"
 
 set drc_file $build_dir/7_eco.drc.rpt
-set destroyed [destroy_wires [dict values $touched]]
-utl::info FLW 214 "wires of $destroyed touched nets destroyed; routing them again"
-set incremental_ok 0
-if {[catch {route_all_nets 7_eco.route.log} message]} {
-  utl::warn FLW 215 "the route of the touched nets stopped: $message"
-} elseif {![design_is_routed]} {
-  utl::warn FLW 216 "the route of the touched nets left nets unrouted"
-} else {
-  set markers [count_markers $drc_file]
-  if {$markers > 0} {
-    utl::warn FLW 217 "the route of the touched nets left $markers routing markers"
-  } else {
-    set incremental_ok 1
-  }
-}
-
-if {!$incremental_ok} {
-  set all_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      lappend all_nets $net
-    }
-  }
-  set destroyed [destroy_wires $all_nets]
-  utl::info FLW 213 "wires of $destroyed nets destroyed; routing the whole design again"
-  route_all_nets 7_eco.full_route.log
-}
+# The router's output is kept as well; tee takes the command as a list,
+# since it substitutes no variables.
+tee -file $build_dir/7_eco.route.log [list detailed_route -output_drc $drc_file -verbose 1 \
+  -droute_end_iter 30]
 if {![design_is_routed]} {
   utl::error FLW 203 "nets are left unrouted after the ECO"
 }
-set markers [count_markers $drc_file]
+set markers 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
 if {$markers > 0} {
   utl::warn FLW 207 "after the ECO: $markers routing markers"
 } else {
