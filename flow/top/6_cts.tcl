@@ -412,12 +412,118 @@ proc axi_offset {} {
 delay_by [list [$axi_mux findITerm B1]] [expr {-[axi_offset]}] \
   {expr {[axi_offset]}} axi_root
 
+# ---------------------------------------------------------------------------
+# Late registers
+# ---------------------------------------------------------------------------
+# The builder leaves a few registers far from their column's leaves: in run
+# 018 u_drain.u_merge_0.priority_mask[1]_reg sat 87 um west of column 0's
+# tree root behind two wire-repair buffers, 100 ps after the column's mean,
+# and set the core spread (146.4 ps at SS against the 100 ps limit). Each top
+# register later than its column's mean by more than late_register_margin
+# gets a buffer of its own beside its clock pin, fed from the tree net above
+# it whose driver's arrival plus the estimated wire delay to the register
+# comes nearest the column's mean. The walk stops at the column's clock mux,
+# so every tap lies behind the mux and the register keeps its column's phase
+# in the test modes. On a copy of run 018's tree database this took the
+# spread from 149.5 to 94.1 ps at SS (runs/018-top-on-slice-017.rst).
+set late_register_margin 40.0
+set tap_ps_per_um        0.9
+set tap_buffer_delay_ps  20.0
+
+proc iterm_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The tree net above a register whose estimated arrival at the register
+# comes nearest the wanted one, as {net driver_name arrival distance}
+proc nearest_tap {iterm wanted} {
+  global tap_ps_per_um tap_buffer_delay_ps
+  lassign [iterm_centre $iterm] x y
+  set net [$iterm getNet]
+  set best ""
+  set best_error ""
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match u_test_ctrl.* [$inst getName]]} break
+    set arrival [clock_pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]] slow]
+    if {$arrival eq ""} break
+    lassign [iterm_centre $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set estimate [expr {$arrival + $tap_buffer_delay_ps + $tap_ps_per_um * $distance}]
+    set error [expr {abs($estimate - $wanted)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best_error $error
+      set best [list $net [$inst getName] $arrival $distance]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $best
+}
+
+sta::worst_slack_cmd max
+set column_registers {}
+foreach pin [top_register_pins] {
+  set column [pin_column $pin]
+  if {$column ni {0 1 2 3}} continue
+  set arrival [clock_pin_arrival $pin slow]
+  if {$arrival eq ""} continue
+  dict lappend column_registers $column [list $arrival $pin]
+}
+set late_registers {}
+dict for {column rows} $column_registers {
+  set column_mean [mean [lmap row $rows {lindex $row 0}]]
+  foreach row $rows {
+    if {[lindex $row 0] > $column_mean + $late_register_margin} {
+      lappend late_registers [list {*}$row $column_mean]
+    }
+  }
+}
+set tap_buffers {}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+foreach late $late_registers {
+  lassign $late arrival pin column_mean
+  set iterm [sta::sta_to_db_pin $pin]
+  set tap [nearest_tap $iterm $column_mean]
+  if {$tap eq ""} {
+    utl::error FLW 177 "no tree net above [get_full_name $pin]"
+  }
+  lassign $tap tap_net tap_driver tap_arrival distance
+  set index [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master late_clock_buffer_$index]
+  set net [odb::dbNet_create $block late_clock_$index]
+  $net setSigType CLOCK
+  lassign [iterm_centre $iterm] x y
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap_net
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  lappend tap_buffers [$buffer getName]
+  utl::info FLW 178 [format "%s: %.1f ps against the column's %.1f ps, fed from %s (%.1f ps, %.1f um away)" \
+    [get_full_name $pin] $arrival $column_mean $tap_driver $tap_arrival $distance]
+}
+global_connect
+estimate_parasitics -placement
+if {[llength $tap_buffers]} {
+  repair_clock_nets -max_wire_length 80
+  estimate_parasitics -placement
+}
+utl::info FLW 179 "[llength $tap_buffers] late registers fed from earlier tree nets"
+
 write_clock_report $build_dir/6_cts.balanced.clock.rpt
 
 # Repair leaves the balancing buffers alone. Their supplies are joined
 # first, as global_connect skips cells marked so.
 global_connect
-set_dont_touch [get_cells [concat $mux_buffers $slice_clock_buffers $delay_buffers]]
+set_dont_touch [get_cells [concat $mux_buffers $slice_clock_buffers $delay_buffers $tap_buffers]]
 detailed_placement
 estimate_parasitics -placement
 
