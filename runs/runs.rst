@@ -214,3 +214,14 @@ levels from the freeze on.
      - 0 (router)
      - 4,347 (final)
      - ``017-slice-straps-bounded.rst``
+   * - 018
+     - top
+     - 48089f3, ECO a8290f2
+     - detailed route (0 markers); ECO repair, its route not finished
+     - +4.1 (routed, before the ECO)
+     - 0
+     - -6.3 (routed, FF, before the ECO)
+     - 0
+     - 0 (router, before the ECO)
+     - 4,553 (global route)
+     - ``018-top-on-slice-017.rst``

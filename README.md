@@ -22,10 +22,11 @@ The design is **not signed off**. The slice is: its whole `signoff` run on run 0
 (commit 962cd43) is **SIGNOFF PASS**, 28 checks passed and none failed, after its clock
 drivers were put on the M5 strap pairs (static drop 0.37% / 0.33% at TT, against 0.52% /
 0.58% in run 009). Of its four IR variants, func FF misses by 0.006 points (0.406% on VDD)
-and stands in `signoff/pending`. No top has been built on run 017's slice yet. The top
-flow now also repairs hold in shift mode and repairs slew to a margin in its ECO; its run
-on run 015's slice (run 016) reached global route and was stopped for the slice change.
-The top's latest complete database is still run 014 (flow of commit abaf68d, on the slice
+and stands in `signoff/pending`. The top on run 017's slice (run 018) was built from
+synthesis through detailed routing (0 markers) into its ECO, whose whole-design route had
+not finished at this commit; it has no final database and has not been through sign-off, so no top figure below comes from it except where run 018 is named. The top
+flow now also repairs hold in shift mode and repairs slew to a margin in its ECO.
+The top's latest database with sign-off figures is still run 014 (flow of commit abaf68d, on the slice
 views of run 009): a shorter clock tree, an ECO that repairs on the extracted wires and
 routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
 Every top figure below comes from it or an earlier run. Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
@@ -57,15 +58,15 @@ recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 | Setup and hold, top, every mode and corner | met | func met at SS, TT and FF (flow: setup +33.3 ps SS, hold +1.9 ps FF); setup met in every mode; hold -11.3 ps at FF in shift and capture on 142 AXI input endpoints (open) | run 014, abaf68d, sign-off slack |
 | Routing, top | 0 markers | 0 markers after the ECO's route of the whole design; sign-off routing and lvs pass | run 014, abaf68d |
 | Slew, top | Liberty's 0.32 ns | 33 pins over at SS, worst 0.375 ns (open; run 012: 63, 0.444 ns) | run 014, sign-off electrical |
-| Hold buffers, top | under 8% of cell area | 5.92% on the final database (run 012: 7.78%) | run 014, abaf68d, `make own-checks` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | core 118.4 ps at SS (open; run 012: 93.7 ps), core 71.1 ps at FF, worst shift phase 83.0 ps | run 014, abaf68d, `make own-checks` |
+| Hold buffers, top | under 8% of cell area | 5.92% on the final database (run 012: 7.78%); run 018: 5.33% at global route (flow) | run 014, abaf68d, `make own-checks`; run 018, 48089f3 |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 118.4 ps at SS (open; run 012: 93.7 ps), core 71.1 ps at FF, worst shift phase 83.0 ps; run 018's tree stage: core 146.4 ps at SS (flow) | run 014, abaf68d, `make own-checks`; run 018, 48089f3 |
 | SLVT share, top | at most 28% | 0.05% | run 014, `make own-checks` |
 | IR drop and power, top | 2.0% share at 1x load | run 014 at TT: 287.1 mW, drop 0.88% VDD and 0.83% VSS; the four variants on run 012 (same grid): func SS 1.09% (284.4 mW), func FF 0.74%, shift SS 1.09%, shift FF 0.73%; power and ir pass | run 014, sign-off ir; run 012, `signoff/ir` |
 | DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 012 |
 | Clocks, top | port registers near the mean arrival, clock slew | 1 port register 1.1 ps over; 21 clock pins over 60 ps at TT (open) | run 012 |
 | Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 014, `make own-checks` |
 | Flat timing through the hierarchy | met | func SS setup +5.1 ps and hold +8.2 ps; func FF hold -6.7 ps; shift and capture SS setup -341.2 ps at u_slice_4/u_drain.reserved[2]_reg/D (path not yet read; run 012's -274 ps was the bypassed reset) and FF hold -14.8 ps (open) | run 014, `make own-checks` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS; top in parts only (not PASS) | run 017, 962cd43; run 014 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS; top in parts only on run 014 (not PASS); run 018's top not yet judged | run 017, 962cd43; run 014 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -87,11 +88,12 @@ and GDS, its sign-off placement, grid, macros, routing, drc, lvs, power and ir w
 all four IR variants, the scan shift simulation of the final top netlist, the SLVT and
 hold-buffer checks of the top, and review row R4.
 
-Closed since run 014 (runs 015 to 017): the slice's static drop at TT, with every clock
+Closed since run 014 (runs 015 to 018): the slice's static drop at TT, with every clock
 driver of the slice's tree on an M5 strap pair and a buffer for each bank clock pin; the
 slice's whole sign-off run, SIGNOFF PASS (run 017); the top flow's shift-mode hold repair
-at FF, which took the placed top's shift-mode hold from -9.8 to +10.0 ps (run 016, to
-global route only).
+at FF, which took the placed top's shift-mode hold from -9.8 to +10.0 ps (run 016) and,
+on run 017's slice, from -0.3 to +10.0 ps with 245 buffers, for a hold buffer area of
+5.33% at global route (run 018).
 
 Closed since run 012 (run 014): the functional mode's setup and hold at every corner in
 sign-off, after a shorter top clock tree (the latency balancer's chains ahead of the
@@ -100,22 +102,27 @@ ECO stage that repairs slew, setup and hold on the extracted wires and routes th
 design again to 0 markers; and the top's gate-level simulation (gatesim passes 24 of 24),
 now that the top bench switches the RTL's assertions on once a core reset has acted.
 
-Open: a top built on run 017's slice, and its whole sign-off run, which the levels check
-needs; the slice's func FF IR variant (0.406% on VDD at a tree buffer with no strap pair
+Open: the whole sign-off run of the top on run 017's slice (run 018, whose ECO had not finished), which
+the levels check needs; a top built with the tree stage of commit 7bc0930, which feeds the
+six registers that set the core spread from earlier tree nets (146.4 to 91.1 ps at SS in
+the tree stage alone, on run 018's scan database; not yet routed), and with the ECO's
+whole-design route back in place of the route of the touched nets, which in run 018
+saved no time and stopped at DRT-1231 before its fallback routed the whole design
+([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); the slice's func FF IR variant (0.406% on VDD at a tree buffer with no strap pair
 within reach, run 017); on run 014, the top's hold at FF in shift and capture on 142 AXI
 input endpoints (-11.3 ps), which the flow repaired in the functional mode alone (the new
-shift-mode stage is not yet measured on a final top); the top's hold buffer area, 7.80%
-at global route in run 016 after that stage, before the ECO adds its own; the top's slew on 33
+shift-mode stage is not yet measured on a final top); the top's slew on 33
 pins (run 014); the core skew through the hierarchy, 118.4 ps at SS against 100 ps with
-the shorter tree (93.7 ps in run 012), set by outlying registers such as one 67 um from
-its leaf buffer behind two wire-length repair buffers (diagnosis in
-[runs/016-top-test-hold.rst](runs/016-top-test-hold.rst)); flat timing in shift and capture (-341.2 ps setup,
+the shorter tree (93.7 ps in run 012; 146.4 ps in run 018's tree stage), set by outlying
+registers, the latest about 87 um west of its column's tree root behind two wire-length
+repair buffers (diagnosis in [runs/016-top-test-hold.rst](runs/016-top-test-hold.rst)
+and [runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); flat timing in shift and capture (-341.2 ps setup,
 -14.8 ps hold) and func FF hold (-6.7 ps); equiv and rtl, whose pending rows are marked
 'tool:' (the command cannot name the slice scan inputs that the top's scan stitching
 rewires, and reads the slice RTL's constant xbs_flit[77] against a free macro pin; the
 scan shift simulation stands in for the first); the top's clocks check on run 014;
-the 'tool:' rows, not tried again with the current command, since no top final netlist
-was at hand; review rows R3 and R7.
+the 'tool:' rows, not tried again with the current command, since their check needs a
+top final netlist that has been signed off with it; review rows R3 and R7.
 The mutant survivors at the top are the test-clock muxes (scan is stitched only at
 layout), a bank clock inversion, the distance-2 stall compare (which the pipeline model
 shows unreachable from the ports), a rounding bit and a drain slot select.
