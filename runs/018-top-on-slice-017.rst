@@ -129,6 +129,6 @@ README are still run 014's.
 
 * Sign off the top whole once a final database on run 017's slice exists: the top is
   then built with the tree stage of commit 7bc0930 and the whole-design ECO route.
-* At about 110 minutes a detailed route on twelve threads, the routing stage and the
-  ECO's route take most of a top build (about four hours from synthesis to a final
-  database in this run, before the route of the touched nets is counted).
+* The routing stage took 108 minutes on twelve threads, and the ECO's whole-design route
+  takes about as long again, so the two routes are most of a top build (synthesis to
+  global route took about 35 minutes in this run).

@@ -121,8 +121,8 @@ and [runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); flat timing
 'tool:' (the command cannot name the slice scan inputs that the top's scan stitching
 rewires, and reads the slice RTL's constant xbs_flit[77] against a free macro pin; the
 scan shift simulation stands in for the first); the top's clocks check on run 014;
-the 'tool:' rows, not tried again with the current command, since their check needs a
-top final netlist that has been signed off with it; review rows R3 and R7.
+the 'tool:' rows, not tried again with the current command, since no final top netlist
+on run 017's slice exists yet; review rows R3 and R7.
 The mutant survivors at the top are the test-clock muxes (scan is stitched only at
 layout), a bank clock inversion, the distance-2 stall compare (which the pipeline model
 shows unreachable from the ports), a rounding bit and a drain slot select.
