@@ -69,7 +69,9 @@ every top register at SS (placement wire estimates):
 * The ECO route of the touched nets did not save time: the router's first iteration went
   over the whole design (3,364 markers after it, 30 minutes, as long as the routing
   stage's first iteration), and in its third iteration it stopped at DRT-1231 on a pin of a
-  net that repair had not touched, as it did on a scan pin in run 012. The fallback then
+  net that repair had not touched, as it did on a scan pin in run 012. (FLW-0214 counted
+  0 wires because the touched nets had none left once the incremental global route had
+  ended; that the global router takes them off is read from this count alone.) The fallback then
   destroyed every wire and routed the whole design again, so the ECO took the 80 minutes
   of the failed route on top of a whole route. The route of the touched nets is no gain
   with this router on this design, and commit 8229c16 takes it out again.
