@@ -45,6 +45,9 @@ The tool's own lines and stage figures (ps):
    [ERROR DRT-1231] Pin u_job_ctrl.job_active_reg/SI does not have access point
    [WARNING FLW-0215] the route of the touched nets stopped: DRT-1231
    [INFO FLW-0213] wires of 36134 nets destroyed; routing the whole design again
+   whole-design route: 6,681 markers after the 0th iteration, 1,743 after the 1st and
+   1,421 after the 2nd (routing stage: 5,697, 1,124 and 809); its 3rd iteration was
+   running at the commit of this record
 
 The core clock spread in the tree stage's report is 146.4 ps at SS and 88.6 ps at FF
 (run 016: 146.3 ps at SS). A session on the tree stage's database read the arrivals of
