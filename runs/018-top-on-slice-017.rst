@@ -5,8 +5,14 @@ Run 018: Top on the Slice of Run 017
 1 Changes
 =========
 
-Top flow of commit 48089f3 from synthesis to detailed routing, and the ECO stage of commit
-a8290f2, on the slice views of run 017 (commit 962cd43), in ``build/top``. Four threads
+Top flow of commit 48089f3 from synthesis to detailed routing, on the slice views of run
+017 (commit 962cd43), in ``build/top``. The ECO stage ran twice from the same routed
+database: first with commit a8290f2 (route of the touched nets, then a whole-design
+route as fallback), which was ended in its fallback route's fourth iteration when the
+machine's runs stopped; then with commit 8229c16, whose ECO stage is the same file as
+48089f3's (destroy every wire, route the whole design), from a worktree of that commit
+sharing ``build``, so that make took every stage up to detailed routing as built. The
+final database, reports, GDS and picture come from that second ECO. Four threads
 for every stage but detailed routing and the ECO (twelve). Against run 014 (flow abaf68d,
 slice of run 009) the top flow has:
 
@@ -46,8 +52,24 @@ The tool's own lines and stage figures (ps):
    [WARNING FLW-0215] the route of the touched nets stopped: DRT-1231
    [INFO FLW-0213] wires of 36134 nets destroyed; routing the whole design again
    whole-design route: 6,681 markers after the 0th iteration, 1,743 after the 1st and
-   1,421 after the 2nd (routing stage: 5,697, 1,124 and 809); its 3rd iteration was
-   running at the commit of this record
+   1,421 after the 2nd (routing stage: 5,697, 1,124 and 809); ended in its 3rd iteration
+
+   second ECO (commit 8229c16), same repair figures as above, then:
+   [INFO FLW-0213] wires of 36134 nets destroyed; routing the whole design again
+   [INFO DRT-0199]   Number of violations = 10006.   (iteration 0, 31:42)
+   [INFO DRT-0199]   Number of violations = 1508.    (iteration 1, 42:38)
+   [INFO DRT-0199]   Number of violations = 954.     (iteration 2, 21:36)
+   [INFO DRT-0199]   Number of violations = 31.      (iteration 3, 12:48)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 17:21:12, elapsed time = 01:51:46
+   [INFO FLW-0207] after the ECO: no routing markers
+   elapsed_s 7228   (the ECO stage, twelve threads)
+
+   final database, flow reports (ps; 8_final.MODE_CORNER.metrics):
+   func     SS  setup +6.9    hold -21.0      FF  setup +242.2  hold -17.7
+   shift    SS  setup -12.5   hold +32.8      FF  setup +595.1  hold +2.5
+   capture  SS  setup -12.5   hold -21.0      FF  setup +595.1  hold -17.7
+   31,220 cells, 4,594.4 um2 without fill, tap and decap cells
 
 The core clock spread in the tree stage's report is 146.4 ps at SS and 88.6 ps at FF
 (run 016: 146.3 ps at SS). A session on the tree stage's database read the arrivals of
