@@ -171,10 +171,16 @@ SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SLICE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The bank has no layout in the kit and stays an empty cell.
-$(SLICE_BUILD)/$(SLICE_DESIGN).gds: $(SLICE_BUILD)/7_final.def flow/slice/stream_gds.py
+# The bank has no layout in the kit and stays an empty cell. The stream is
+# redone when the DEF or the script changes in content: the sign-off run of
+# each level judges one GDS by its bytes, and a stream that followed the
+# files' dates wrote the slice again from an unchanged DEF in a new checkout.
+$(eval $(call content_stamp,$(SLICE_BUILD)/gds.hash, \
+  $(SLICE_BUILD)/7_final.def flow/slice/stream_gds.py,$(SLICE_LEFS) $(SLICE_CELL_GDS)))
+
+$(SLICE_BUILD)/$(SLICE_DESIGN).gds: $(SLICE_BUILD)/gds.hash
 	$(call run_logged,$(SLICE_LOGS)/gds.log,$(KLAYOUT) -zz \
-	  -rd design=$(SLICE_DESIGN) -rd def_file=$< -rd out_file=$@ \
+	  -rd design=$(SLICE_DESIGN) -rd def_file=$(SLICE_BUILD)/7_final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SLICE_LEFS)" \
 	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty="fakeregfile_.*" \
 	  -r flow/slice/stream_gds.py)

@@ -59,5 +59,9 @@ for cell in list(layout.top_cells()):
 if errors:
     sys.exit(1)
 
-layout.write(out_file)
+# Without the stream's date stamps, the same layout gives the same bytes, so
+# a GDS written again from an unchanged database is the one sign-off judged.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"stream_gds: wrote {out_file} with {len(placed)} cells")

@@ -269,9 +269,13 @@ TOP_LEFS := $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(TOP_SLICE_GDS)
 
-$(TOP_BUILD)/$(TOP_DESIGN).gds: $(TOP_BUILD)/8_final.def $(TOP_SLICE_GDS) flow/slice/stream_gds.py
+# Redone when its inputs change in content, as the slice's stream is.
+$(eval $(call content_stamp,$(TOP_BUILD)/gds.hash, \
+  $(TOP_BUILD)/8_final.def $(TOP_SLICE_GDS) flow/slice/stream_gds.py,$(TOP_CELL_GDS)))
+
+$(TOP_BUILD)/$(TOP_DESIGN).gds: $(TOP_BUILD)/gds.hash
 	$(call run_logged,$(TOP_LOGS)/gds.log,$(KLAYOUT) -zz \
-	  -rd design=$(TOP_DESIGN) -rd def_file=$< -rd out_file=$@ \
+	  -rd design=$(TOP_DESIGN) -rd def_file=$(TOP_BUILD)/8_final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
 	  -rd gds_files="$(TOP_CELL_GDS)" -rd allow_empty="fakeregfile_.*" \
 	  -r flow/slice/stream_gds.py)
