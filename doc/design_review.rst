@@ -45,8 +45,12 @@ fix.
        Run 014's sign-off slack (in parts) meets setup and hold in the functional mode
        at every corner, the ``axi_`` ports included; in shift and capture at FF the
        ``axi_wdata`` and ``axi_wstrb`` inputs miss hold by up to 11.3 ps while ``clk_test``
-       clocks the AXI registers. The row stays open until a whole sign-off run of the top
-       passes slack.
+       clocks the AXI registers. Run 018's whole sign-off run of the top meets the
+       ``axi_`` ports' setup and hold in every mode and corner (the shift-mode hold repair
+       took the AXI input misses out), but slack still misses elsewhere: hold by up to
+       21.0 ps on a crossbar skid's scan path and setup by 12.5 ps on one drain clock gate
+       enable in shift and capture. The row stays open until a whole sign-off run of the
+       top passes slack.
        Due in the first full pass, since sign-off timing needs the routed top.
    * - R4
      - The AXI registers had no test clock, so they could not shift.
@@ -80,6 +84,10 @@ fix.
        Run 017: the slice's ``ir`` passes in its whole run (0.37% VDD, 0.33% VSS at TT)
        and in three of its four variants; it stays open on the functional load at FF
        (0.406% on VDD against 0.4%), and on a top built on that slice.
+       Run 018 (the top on run 017's slice): the top's ``ir`` passes in the whole run
+       and in the four variants (func SS 1.00%, func FF 0.84%, shift SS 0.39%, shift FF
+       0.32%, each slice's power stated from its own runs). Run 019 puts the slice's
+       worst buffer on a strap pair but is not routed to the end, so the row stays open.
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank
        at edge 8, so a contribution seven cycles behind lost its predecessor's sum.

@@ -143,19 +143,145 @@ the same six registers from earlier nets and gave:
 The spread is read before timing repair; the skew through the hierarchy on a routed top
 with this tree is not yet measured.
 
-4 Not Checked
+4 Sign-off
+==========
+
+A whole ``signoff run signoff/sternway_rdu.toml -j 8`` on the final database (signoff
+1.6d). A first whole run was ended by the kernel's out-of-memory killer (47 GB, no swap)
+while run 019's slice route and the flat-timing sessions of ``make own-checks`` ran beside
+it; the run recorded here ran with only the IR variants and two single sessions beside it
+(peak 29.5 GB used on the machine). Its lines (``build/signoff/sternway_rdu``):
+
+.. code-block:: text
+
+   N/A    rebuilt      no [[rebuilt]] view is listed
+   N/A    frozen       the configuration freezes nothing
+   PASS   lock         2 of 2 items passed, 0 s
+   PASS   size         2 of 2 items passed, 48 s
+   PASS   structure    7 of 7 items passed, 69 s
+   PASS   design       14 of 14 items passed, 76 s
+   N/A    antenna      the kit has no antenna rules
+   OPEN   equiv        5 of 6 items passed, 238 s
+   PASS   bench        18 of 18 items passed, 246 s
+   PASS   crossings    8 of 8 items passed, 266 s
+   PASS   placement    4 of 4 items passed, 639 s
+   PASS   coverage     3 of 3 items passed, 647 s
+   PASS   gatesim      24 of 24 items passed, 723 s
+   PASS   mutants      2 of 2 items passed, 969 s
+   OPEN   rtl          4 of 6 items passed, 1006 s
+   PASS   parasitics   3 of 3 items passed, 1046 s
+   OPEN   electrical   16 of 19 items passed, 1048 s
+   OPEN   slack        34 of 45 items passed, 1049 s
+   PASS   corners      14 of 14 items passed, 1049 s
+   PASS   power        4 of 4 items passed, 1232 s
+   PASS   grid         7 of 7 items passed, 1244 s
+   PASS   lvs          7 of 7 items passed, 1268 s
+   PASS   macros       7 of 7 items passed, 1641 s
+   PASS   ir           2 of 2 items passed, 1799 s
+   OPEN   clocks       21 of 24 items passed, 5023 s
+   PASS   exceptions   3 of 3 items passed, 5023 s
+   PASS   constrained  26 of 26 items passed, 5023 s
+   PASS   sdc          32 of 32 items passed, 5035 s
+   PASS   routing      6 of 6 items passed, 5091 s
+   PASS   drc          3 of 3 items passed, 5471 s
+   OPEN   levels       0 of 1 items passed, 0 s
+   PASS   goals        1 of 1 items passed, 0 s
+   N/A    faults       no [[fault]] is listed for this run
+   ERROR  record       0 of 1 items passed, 0 s
+   levels: rdu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   record: runs/signoff.csv has no row for sternway_rdu: run once with --record, and commit it
+   SIGNOFF FAIL sternway_rdu: 23 passed; failed: record; open: equiv, rtl, slack, clocks,
+                electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The four IR variants and a func TT variant, each ``--only power,ir`` with its own
+``--out``, with each slice's power stated by ``power.macro_mw`` (run 017's slice runs):
+
+.. code-block:: text
+
+   variant    power     slices     drop
+   func SS    261.9 mW  249.0 mW   1.001%   6.31 mV
+   func FF    331.0 mW  310.5 mW   0.837%   6.44 mV
+   shift SS   100.7 mW   95.8 mW   0.385%   2.43 mV
+   shift FF   125.8 mW  118.1 mW   0.319%   2.45 mV
+   func TT    287.8 mW  272.0 mW   0.886%   6.20 mV   (the whole run: 15.8 mW, 0.562%)
+
+``make own-checks`` (all on the final netlists and SPEF of run 017's slice and this top):
+
+.. code-block:: text
+
+   scan_shift_sim: PASS   slice 8 chains, 504 to 505 flops; top 8 chains, 4,725 to 4,737
+   flat_timing:    FAIL   func SS setup -10.3 ps at u_slice_3/u_input.port_count[43]_reg/D
+                          hold -21.0 ps (SS), -17.7 ps (FF) at ...skid_data[67]_reg/SI, every mode
+                          shift and capture SS setup -402.4 ps at u_slice_0/u_drain.reserved[2]_reg/D
+   clock_skew:     FAIL   func SS core 154.7 ps (690.0 to 844.7), FF 86.9 ps;
+                          shift SS phase 3 128.1 ps, phases 0 to 2 66.8, 40.0, 49.0 ps
+   vt_share:       PASS   slice 0.17%, top 0.07%
+   hold_buffers:   PASS   slice 5.26%, top 5.89%
+   channels:       PASS   slice utilization 53.4%, widest channel 10.37 um
+
+5 Diagnosis of the Sign-off Misses
+==================================
+
+* Hold. Every failing endpoint is a scan input (SI) of a crossbar skid register, fed by
+  the scan neighbour's output. The worst, ``u_crossbar.u_source_7.u_midpoint_skid``
+  ``main_data[30]_reg`` to ``skid_data[67]_reg``, has its launch clock at 686.4 ps and
+  its capture clock at 806.2 ps at SS: the two registers sit behind the skid's two clock
+  gates, and the capture gate's branch carries one more level and a chain of eleven delay
+  buffers after its leaf. The ECO repaired hold on the extracted wires of the routed
+  database (-6.3 ps before, 384 buffers), then destroyed every wire, the clock nets'
+  included, and routed again; the slack moved on the new wires. The flow's reports on
+  the final database read the same -21.0 ps (func SS) and -17.7 ps (func FF).
+* Setup in shift and capture, -12.5 ps at SS: ``u_slice_2/drn_valid`` to the enable of
+  ``u_drain.u_merge_1.u_out_skid.u_skid_gate.u_icg``, a slice output into a top clock
+  gate across phases (path not yet read further).
+* Slew: 4 pins over at SS (run 014: 33); the ECO repairs slew with a 20% margin on the
+  wires from before its reroute.
+* Flat timing, shift and capture: the worst path (read in a flat session of the top and
+  the eight slices at SS with the shift SDC) runs from ``rst_core_n`` through the top's
+  reset bypass into ``u_slice_4``, whose reset forces its drain outputs idle without a
+  register, and back through the top into ``u_slice_0``'s drain register, 1,625.9 ps
+  against the SDC's 1,250 ps bound from the reset ports to register data pins. The
+  slice's timing view carries no arc from its reset input to those outputs, so sign-off,
+  which times the slices by their views, does not see it.
+* Flat timing, func SS setup: the input ``core_valid[15]`` has its budget counted from a
+  register clock pin in ``u_slice_5`` (789.1 ps), while the capturing register in
+  ``u_slice_3`` is clocked at 670.9 ps: the core skew between columns 1 and 3.
+* Levels: the slice's GDS was written again at 13:45, after the slice's whole run had
+  judged it: the stream rule of the flow followed file dates, and ``make top`` in a new
+  checkout of commit 8229c16 found ``flow/slice/stream_gds.py`` newer than the GDS and
+  streamed the unchanged DEF again, with new date stamps in the file. The slice's own run
+  then no longer matched the bytes. Commit bd933de streams without date stamps and on
+  content alone. The slice's whole run is repeated on the GDS as it stands.
+* Record: the command's record check (new to this run) wants the top's main figures in
+  ``runs/signoff.csv``, written by a whole run with ``--record``; no such run was made.
+* Power: in the whole run and in the variants as first configured, ``power/instances.tsv``
+  gives each ``rdu_slice`` copy 0 W, and the command notes that the slice's power is only
+  what Liberty and ``power.macro_mw`` state. Its help gives a hardened block its own
+  run's power by default; the slice's whole run (``build/signoff/rdu_slice``, SIGNOFF
+  PASS, 34.0 mW) was in place, but it had judged the GDS before it was streamed again
+  (see Levels above); whether that is why the default did not apply is not yet shown. The
+  variants were then run again with ``macro_mw.rdu_slice`` set to the slice's own
+  figures; the first func SS variant without it read 12.9 mW and 0.564%.
+
+6 Not Checked
 =============
 
-The ECO's whole-design route was still running at the commit of this record, so the run
-has no final database, GDS, netlist or SPEF yet. Nothing of run 018 has been through the
-sign-off command, the IR variants or ``make own-checks``; the top's sign-off figures in the
-README are still run 014's.
+The whole run's power and ir count the slices at 0 W (the variants above stand in). The
+tree stage of commit 7bc0930 is not in this run. No ECO of this run's misses was made.
 
-5 Next
+7 Next
 ======
 
-* Sign off the top whole once a final database on run 017's slice exists: the top is
-  then built with the tree stage of commit 7bc0930 and the whole-design ECO route.
-* The routing stage took 108 minutes on twelve threads, and the ECO's whole-design route
-  takes about as long again, so the two routes are most of a top build (synthesis to
-  global route took about 35 minutes in this run).
+* Build the top on run 019's slice once it is routed and signed off, with the tree stage
+  of commit 7bc0930.
+* ECO: keep the clock nets' wires in the whole-design reroute, or route only the touched
+  nets and, where the router stops at DRT-1231, destroy those nets' wires too and route
+  again, so that the clock's parasitics do not move after the hold repair; and repair
+  hold at every corner with its margin on the final wires in a scripted stage.
+* Decide the reset ports' bound in the test modes for paths through a slice's
+  reset-forced outputs, with a written reason, or give the slice's view that arc.
+* Find why the command gives the slices 0 W, and state ``power.macro_mw`` in the whole
+  run's configuration if it stays so.
+* Run the top whole with ``--record`` once, and commit ``runs/signoff.csv``.
+* The routing stage took 108 minutes and the ECO's whole-design route 112 minutes on
+  twelve threads: the two routes are most of a top build.

@@ -216,12 +216,23 @@ levels from the freeze on.
      - ``017-slice-straps-bounded.rst``
    * - 018
      - top
-     - 48089f3, ECO a8290f2
-     - detailed route (0 markers); ECO repair, its route not finished
-     - +4.1 (routed, before the ECO)
+     - 48089f3, ECO 8229c16
+     - final database and GDS (ECO routed); whole sign-off run SIGNOFF FAIL (record), six checks open; IR variants
+     - +6.9 (final)
      - 0
-     - -6.3 (routed, FF, before the ECO)
+     - -21.0 (sign-off, SS, every mode)
      - 0
-     - 0 (router, before the ECO)
-     - 4,553 (global route)
+     - 0 (router, after the ECO)
+     - 4,594 (final)
      - ``018-top-on-slice-017.rst``
+   * - 019
+     - slice
+     - 5f700b6
+     - detailed route, stopped in its fourth iteration (21 markers)
+     - +8.8 (global route)
+     - 0
+     - +9.0 (global route, FF)
+     - 0
+     - .
+     - 4,346 (global route)
+     - ``019-slice-span-reach.rst``

@@ -8,11 +8,10 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top (run 014): eight slices in two rows with the north row
+The picture shows the routed top (run 018): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. It holds the slice of run
-009. Below is the routed slice of run 017, with the notch at the south-east corner and
-the four banks north of it.
+017, shown below with the notch at the south-east corner and the four banks north of it.
 
 ![Routed rdu_slice](doc/images/rdu_slice.png)
 
@@ -22,21 +21,26 @@ The design is **not signed off**. The slice is: its whole `signoff` run on run 0
 (commit 962cd43) is **SIGNOFF PASS**, 28 checks passed and none failed, after its clock
 drivers were put on the M5 strap pairs (static drop 0.37% / 0.33% at TT, against 0.52% /
 0.58% in run 009). Of its four IR variants, func FF misses by 0.006 points (0.406% on VDD)
-and stands in `signoff/pending`. The top on run 017's slice (run 018) was built from
-synthesis through detailed routing (0 markers) into its ECO, whose whole-design route had
-not finished at this commit; it has no final database and has not been through sign-off, so no top figure below comes from it except where run 018 is named. The top
-flow now also repairs hold in shift mode and repairs slew to a margin in its ECO.
-The top's latest database with sign-off figures is still run 014 (flow of commit abaf68d, on the slice
-views of run 009): a shorter clock tree, an ECO that repairs on the extracted wires and
-routes the whole design again, 0 router markers, and its final netlist, SPEF and GDS.
-Every top figure below comes from it or an earlier run. Its sign-off checks ran in parts with `--only`, not as one whole run. On run 014 the
-functional mode meets setup and hold at every corner; size, structure, crossings,
-placement, grid, macros, routing, lvs, parasitics, corners, power, ir and gatesim pass;
-hold in the test modes at FF, slew, equiv, rtl and levels miss (see the table).
-[runs/014-top-tree-final.rst](runs/014-top-tree-final.rst) gives the details. The table
-gives each target with the latest measured figure, the run that made it and the commit of
-its sources. Flow figures are at SS in functional mode unless stated. The runs are
-recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
+and stands in `signoff/pending`; the tree stage of commit 5f700b6 puts the buffer behind
+that miss on a strap pair (run 019, not yet routed to the end).
+
+The top on run 017's slice (run 018, flow of commit 48089f3, its ECO stage run again
+from commit 8229c16, whose ECO file is the same) is built to GDS with 0 router markers,
+and its whole `signoff run signoff/sternway_rdu.toml` is **SIGNOFF FAIL**: the record check has no row for the top in `runs/signoff.csv`, and six checks are open. Size, structure,
+design, bench, gatesim, coverage, mutants, crossings, placement, macros, grid, lvs,
+routing, parasitics, corners, power, ir, drc, sdc, constrained, exceptions and goals pass. Slack misses hold by up to
+21.0 ps on 5 to 7 endpoints in every mode (a scan path whose capture clock arrives
+120 ps late) and setup by 12.5 ps on one endpoint in shift and capture; electrical has
+4 pins over the slew limit; equiv and rtl miss on the rewired slice scan inputs ('tool:'
+rows, retried on signoff 1.6d); clocks has one clock pin at 63 ps against 60 ps; levels fails because the slice's GDS was streamed again, with new date stamps, after the slice's own run had judged it (the flow now streams without them, on content). Every miss but record stands in
+`signoff/pending`.
+The command counts each slice at 0 W in the top's power and ir, so the top's IR variants
+in `signoff/ir/` state each slice's power from the slice's own runs
+([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)).
+
+The table gives each target with the latest measured figure, the run that made it and the
+commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
+are recorded in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -54,19 +58,19 @@ recorded in [runs/](runs/runs.rst), and every miss stands in `signoff/pending`.
 | Hold buffers, slice | under 8% of cell area | 5.26% | run 017, 962cd43, own check |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
-| Placed WNS, top | at least -59 ps | -8.1 ps | run 012, 9f4ef23 (placement unchanged in run 014) |
-| Setup and hold, top, every mode and corner | met | func met at SS, TT and FF (flow: setup +33.3 ps SS, hold +1.9 ps FF); setup met in every mode; hold -11.3 ps at FF in shift and capture on 142 AXI input endpoints (open) | run 014, abaf68d, sign-off slack |
-| Routing, top | 0 markers | 0 markers after the ECO's route of the whole design; sign-off routing and lvs pass | run 014, abaf68d |
-| Slew, top | Liberty's 0.32 ns | 33 pins over at SS, worst 0.375 ns (open; run 012: 63, 0.444 ns) | run 014, sign-off electrical |
-| Hold buffers, top | under 8% of cell area | 5.92% on the final database (run 012: 7.78%); run 018: 5.33% at global route (flow) | run 014, abaf68d, `make own-checks`; run 018, 48089f3 |
-| Skew through the hierarchy | 100 ps, core and each shift phase | core 118.4 ps at SS (open; run 012: 93.7 ps), core 71.1 ps at FF, worst shift phase 83.0 ps; run 018's tree stage: core 146.4 ps at SS (flow) | run 014, abaf68d, `make own-checks`; run 018, 48089f3 |
-| SLVT share, top | at most 28% | 0.05% | run 014, `make own-checks` |
-| IR drop and power, top | 2.0% share at 1x load | run 014 at TT: 287.1 mW, drop 0.88% VDD and 0.83% VSS; the four variants on run 012 (same grid): func SS 1.09% (284.4 mW), func FF 0.74%, shift SS 1.09%, shift FF 0.73%; power and ir pass | run 014, sign-off ir; run 012, `signoff/ir` |
-| DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 012 |
-| Clocks, top | port registers near the mean arrival, clock slew | 1 port register 1.1 ps over; 21 clock pins over 60 ps at TT (open) | run 012 |
-| Scan chains, top | 8, shift through every chain | 8 chains, longest 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 014, `make own-checks` |
-| Flat timing through the hierarchy | met | func SS setup +5.1 ps and hold +8.2 ps; func FF hold -6.7 ps; shift and capture SS setup -341.2 ps at u_slice_4/u_drain.reserved[2]_reg/D (path not yet read; run 012's -274 ps was the bypassed reset) and FF hold -14.8 ps (open) | run 014, `make own-checks` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS; top in parts only on run 014 (not PASS); run 018's top not yet judged | run 017, 962cd43; run 014 |
+| Placed WNS, top | at least -59 ps | +68.5 ps | run 018, 48089f3 |
+| Setup and hold, top, every mode and corner | met | hold -21.0 ps (SS), -19.6 ps (TT), -17.7 ps (FF) on 5 to 7 endpoints in every mode; setup met in func (flow +6.9 ps SS), -12.5 ps at SS in shift and capture on one endpoint (open) | run 018, 48089f3 + ECO 8229c16, sign-off slack |
+| Routing, top | 0 markers | 0 markers after the ECO's route of the whole design; sign-off routing and lvs pass | run 018, 48089f3 + ECO 8229c16 |
+| Slew, top | Liberty's 0.32 ns | 4 pins over at SS, worst 0.357 ns (open; run 014: 33, 0.375 ns) | run 018, sign-off electrical |
+| Hold buffers, top | under 8% of cell area | 5.89% on the final database (run 014: 5.92%) | run 018, `make own-checks` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 154.7 ps at SS and 86.9 ps at FF, shift phase 3 128.1 ps at SS, other phases at most 66.8 ps (open); the tree stage of 7bc0930 took the tree stage's core spread from 146.4 to 91.1 ps on run 018's scan database (not routed) | run 018, `make own-checks` |
+| SLVT share, top | at most 28% | 0.07% | run 018, `make own-checks` |
+| IR drop and power, top | 2.0% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW); the whole run's power and ir pass with the slices at 0 W | run 018, `signoff/ir` |
+| DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 018, sign-off drc |
+| Clocks, top | port registers near the mean arrival, clock slew | 1 clock pin at 63 ps against 60 ps at TT in every mode (open; run 012: 21 pins, 95.2 ps); port registers pass (run 012: one 1.1 ps over) | run 018, sign-off clocks |
+| Scan chains, top | 8, shift through every chain | 8 chains, 4,725 to 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 018, `make own-checks` |
+| Flat timing through the hierarchy | met | func SS setup -10.3 ps (an input budget counted from a slice clocked 118 ps late); hold -21.0 ps SS, -17.7 ps FF in every mode; shift and capture SS setup -402.4 ps on the reset ports' 1250 ps bound through a slice's reset-forced outputs (open) | run 018, `make own-checks` |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS (run 017); top SIGNOFF FAIL on record, open on equiv, rtl, slack, clocks, electrical and levels | run 017, 962cd43; run 018 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -88,12 +92,14 @@ and GDS, its sign-off placement, grid, macros, routing, drc, lvs, power and ir w
 all four IR variants, the scan shift simulation of the final top netlist, the SLVT and
 hold-buffer checks of the top, and review row R4.
 
-Closed since run 014 (runs 015 to 018): the slice's static drop at TT, with every clock
+Closed since run 014 (runs 015 to 019): the slice's static drop at TT, with every clock
 driver of the slice's tree on an M5 strap pair and a buffer for each bank clock pin; the
 slice's whole sign-off run, SIGNOFF PASS (run 017); the top flow's shift-mode hold repair
 at FF, which took the placed top's shift-mode hold from -9.8 to +10.0 ps (run 016) and,
-on run 017's slice, from -0.3 to +10.0 ps with 245 buffers, for a hold buffer area of
-5.33% at global route (run 018).
+on run 017's slice, from -0.3 to +10.0 ps with 245 buffers (run 018); run 014's hold
+misses of the AXI inputs in shift and capture, gone in run 018's sign-off; the top's
+final database on run 017's slice and its whole sign-off run in every mode (run 018),
+with the four IR variants and the project's own scripts on it.
 
 Closed since run 012 (run 014): the functional mode's setup and hold at every corner in
 sign-off, after a shorter top clock tree (the latency balancer's chains ahead of the
@@ -102,27 +108,34 @@ ECO stage that repairs slew, setup and hold on the extracted wires and routes th
 design again to 0 markers; and the top's gate-level simulation (gatesim passes 24 of 24),
 now that the top bench switches the RTL's assertions on once a core reset has acted.
 
-Open: the whole sign-off run of the top on run 017's slice (run 018, whose ECO had not finished), which
-the levels check needs; a top built with the tree stage of commit 7bc0930, which feeds the
-six registers that set the core spread from earlier tree nets (146.4 to 91.1 ps at SS in
-the tree stage alone, on run 018's scan database; not yet routed), and with the ECO's
-whole-design route back in place of the route of the touched nets, which in run 018
-saved no time and stopped at DRT-1231 before its fallback routed the whole design
-([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); the slice's func FF IR variant (0.406% on VDD at a tree buffer with no strap pair
-within reach, run 017); on run 014, the top's hold at FF in shift and capture on 142 AXI
-input endpoints (-11.3 ps), which the flow repaired in the functional mode alone (the new
-shift-mode stage is not yet measured on a final top); the top's slew on 33
-pins (run 014); the core skew through the hierarchy, 118.4 ps at SS against 100 ps with
-the shorter tree (93.7 ps in run 012; 146.4 ps in run 018's tree stage), set by outlying
-registers, the latest about 87 um west of its column's tree root behind two wire-length
-repair buffers (diagnosis in [runs/016-top-test-hold.rst](runs/016-top-test-hold.rst)
-and [runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); flat timing in shift and capture (-341.2 ps setup,
--14.8 ps hold) and func FF hold (-6.7 ps); equiv and rtl, whose pending rows are marked
-'tool:' (the command cannot name the slice scan inputs that the top's scan stitching
-rewires, and reads the slice RTL's constant xbs_flit[77] against a free macro pin; the
-scan shift simulation stands in for the first); the top's clocks check on run 014;
-the 'tool:' rows, not tried again with the current command, since no final top netlist
-on run 017's slice exists yet; review rows R3 and R7.
+Open, from run 018 unless named:
+- Top hold, -21.0 ps at SS and -17.7 ps at FF on 5 to 7 endpoints in every mode: the ECO
+  repairs hold on the wires from before its whole-design reroute, which routes the clock
+  nets again too, and the worst path's capture clock arrives 120 ps after its launch
+  clock. Top setup in shift and capture, -12.5 ps on one endpoint.
+- Top slew on 4 pins (0.357 ns against 0.32 ns); one clock pin at 63 ps against the 60 ps clock slew at TT.
+- The core skew through the hierarchy, 154.7 ps at SS against 100 ps, and shift phase 3
+  at 128.1 ps, set by the same outlying register as in runs 014 and 016
+  ([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)). The tree stage of
+  commit 7bc0930 feeds such registers from earlier tree nets; a top built with it is not
+  routed yet.
+- Flat timing: the skew above, and in shift and capture the SDC's 1250 ps bound from the
+  reset ports to register data pins, which a path through a slice's reset-forced drain
+  outputs breaks by 402.4 ps; the slice's timing view has no arc for it, so sign-off does
+  not see it.
+- equiv and rtl ('tool:' rows, retried on signoff 1.6d): the command cannot name the
+  slice scan inputs that the top's scan stitching rewires, and reads the slice RTL's
+  constant xbs_flit[77] against a free macro pin. The scan shift simulation stands in
+  for the first.
+- The command counts each slice at 0 W in the top's power and ir, though its help gives
+  a hardened block its own run's power by default (cause not yet found); the whole run's
+  ir therefore passes on the top's own cells alone, and the IR variants state each
+  slice's power by `power.macro_mw` from run 017's slice runs.
+- The top's levels check (the slice's GDS was streamed again after its own run; its run
+  is repeated on it) and record check (no whole top run with `--record` yet).
+- The slice's func FF IR variant (0.406% on VDD, run 017); run 019's slice, which moves
+  that buffer onto a strap pair, is not routed to the end, and no top stands on it.
+- Review rows R3 (top slack) and R7 (the slice's func FF drop).
 The mutant survivors at the top are the test-clock muxes (scan is stitched only at
 layout), a bank clock inversion, the distance-2 stall compare (which the pipeline model
 shows unreachable from the ports), a rounding bit and a drain slot select.
