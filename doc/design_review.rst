@@ -86,7 +86,8 @@ fix.
        (0.406% on VDD against 0.4%), and on a top built on that slice.
        Run 018 (the top on run 017's slice): the top's ``ir`` passes in the whole run
        and in the four variants (func SS 1.00%, func FF 0.84%, shift SS 0.39%, shift FF
-       0.32%, each slice's power stated from its own runs). Run 019 puts the slice's
+       0.32%, each slice's power stated from its own runs; the whole run's ir counted the
+       slices at 0 W, as the slice's GDS had been streamed again after its run). Run 019 puts the slice's
        worst buffer on a strap pair but is not routed to the end, so the row stays open.
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank

@@ -194,7 +194,9 @@ it; the run recorded here ran with only the IR variants and two single sessions 
                 electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 The four IR variants and a func TT variant, each ``--only power,ir`` with its own
-``--out``, with each slice's power stated by ``power.macro_mw`` (run 017's slice runs):
+``--out``, with each slice's power stated by ``power.macro_mw`` (run 017's slice runs).
+The func TT file was taken out again once the slice's run matched its GDS, since the
+whole run then gives each slice the same 34 mW by default:
 
 .. code-block:: text
 
@@ -251,23 +253,34 @@ The four IR variants and a func TT variant, each ``--only power,ir`` with its ow
   checkout of commit 8229c16 found ``flow/slice/stream_gds.py`` newer than the GDS and
   streamed the unchanged DEF again, with new date stamps in the file. The slice's own run
   then no longer matched the bytes. Commit bd933de streams without date stamps and on
-  content alone. The slice's whole run is repeated on the GDS as it stands.
+  content alone. The slice's whole run was then repeated on the GDS as it stands, and
+  the top's levels check run alone after it (its own ``--out``):
+
+  .. code-block:: text
+
+     SIGNOFF PASS rdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+     top, --only levels: 1 of 2 items passed; fail pending/*: nothing fails under the
+     pending row sternway_rdu:levels: remove the row    (the row was removed)
 * Record: the command's record check (new to this run) wants the top's main figures in
   ``runs/signoff.csv``, written by a whole run with ``--record``; no such run was made.
 * Power: in the whole run and in the variants as first configured, ``power/instances.tsv``
   gives each ``rdu_slice`` copy 0 W, and the command notes that the slice's power is only
   what Liberty and ``power.macro_mw`` state. Its help gives a hardened block its own
   run's power by default; the slice's whole run (``build/signoff/rdu_slice``, SIGNOFF
-  PASS, 34.0 mW) was in place, but it had judged the GDS before it was streamed again
-  (see Levels above); whether that is why the default did not apply is not yet shown. The
-  variants were then run again with ``macro_mw.rdu_slice`` set to the slice's own
-  figures; the first func SS variant without it read 12.9 mW and 0.564%.
+  PASS, 34.0 mW) had judged the GDS before it was streamed again (see Levels above).
+  After the slice's run was repeated on the GDS as it stands, ``--only power`` on the top
+  (its own ``--out``) noted 'each rdu_slice counts with the 34 mW of its own run' and read
+  287.76 mW, so the mismatch was the cause. The variants state ``macro_mw.rdu_slice``
+  from the slice's variant at their own load and corner (the default is the slice's
+  whole run, TT); the first func SS variant without it, on the mismatched GDS, read
+  12.9 mW and 0.564%.
 
 6 Not Checked
 =============
 
-The whole run's power and ir count the slices at 0 W (the variants above stand in). The
-tree stage of commit 7bc0930 is not in this run. No ECO of this run's misses was made.
+The whole run's power and ir counted the slices at 0 W; the power check alone was run
+again after the slice's repeated run, ir was not (the func TT variant above, with the
+slices at 34 mW, reads 0.886%). The tree stage of commit 7bc0930 is not in this run. No ECO of this run's misses was made.
 
 7 Next
 ======
@@ -280,8 +293,6 @@ tree stage of commit 7bc0930 is not in this run. No ECO of this run's misses was
   hold at every corner with its margin on the final wires in a scripted stage.
 * Decide the reset ports' bound in the test modes for paths through a slice's
   reset-forced outputs, with a written reason, or give the slice's view that arc.
-* Find why the command gives the slices 0 W, and state ``power.macro_mw`` in the whole
-  run's configuration if it stays so.
 * Run the top whole with ``--record`` once, and commit ``runs/signoff.csv``.
 * The routing stage took 108 minutes and the ECO's whole-design route 112 minutes on
   twelve threads: the two routes are most of a top build.

@@ -10,7 +10,7 @@ include = "signoff/sternway_rdu.toml"
 mode     = "func"
 corner   = "FF"
 workload = "test=workload"
-# Each slice copy draws its own run's power at this load and corner: run
-# 017's rdu_slice.func_FF variant read 38.81 mW, banks included. The command
-# gives the slices no power by default here (0 W in power/instances.tsv).
+# By default each slice copy counts with its own whole run's power (func
+# load at TT). Here it draws its power at this variant's load and corner:
+# run 017's rdu_slice.func_FF variant read 38.81 mW, banks included.
 macro_mw.rdu_slice = 38.81

@@ -10,7 +10,7 @@ include = "signoff/sternway_rdu.toml"
 mode     = "shift"
 corner   = "FF"
 workload = "test=shift"
-# Each slice copy draws its own run's power at this load and corner: run
-# 017's rdu_slice.shift_FF variant read 14.76 mW, banks included. The command
-# gives the slices no power by default here (0 W in power/instances.tsv).
+# By default each slice copy counts with its own whole run's power (func
+# load at TT). Here it draws its power at this variant's load and corner:
+# run 017's rdu_slice.shift_FF variant read 14.76 mW, banks included.
 macro_mw.rdu_slice = 14.76

@@ -32,10 +32,14 @@ routing, parasitics, corners, power, ir, drc, sdc, constrained, exceptions and g
 21.0 ps on 5 to 7 endpoints in every mode (a scan path whose capture clock arrives
 120 ps late) and setup by 12.5 ps on one endpoint in shift and capture; electrical has
 4 pins over the slew limit; equiv and rtl miss on the rewired slice scan inputs ('tool:'
-rows, retried on signoff 1.6d); clocks has one clock pin at 63 ps against 60 ps; levels fails because the slice's GDS was streamed again, with new date stamps, after the slice's own run had judged it (the flow now streams without them, on content). Every miss but record stands in
-`signoff/pending`.
-The command counts each slice at 0 W in the top's power and ir, so the top's IR variants
-in `signoff/ir/` state each slice's power from the slice's own runs
+rows, retried on signoff 1.6d); clocks has one clock pin at 63 ps against 60 ps; levels failed because the slice's GDS
+had been streamed again, with new date stamps, after the slice's own run had judged it.
+That also left each slice at 0 W in the run's power and ir (15.8 mW, 0.56%). The slice's
+whole run was then repeated on the GDS as it stands (SIGNOFF PASS, 28 checks), after
+which `--only levels` passes and `--only power` counts each slice with its run's 34 mW
+(287.8 mW); the flow now streams without date stamps, on content. Every miss but
+record stands in `signoff/pending`. The top's IR variants in `signoff/ir/` state each
+slice's power at their own load and corner from the slice's variants
 ([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)).
 
 The table gives each target with the latest measured figure, the run that made it and the
@@ -65,7 +69,7 @@ are recorded in [runs/](runs/runs.rst).
 | Hold buffers, top | under 8% of cell area | 5.89% on the final database (run 014: 5.92%) | run 018, `make own-checks` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | core 154.7 ps at SS and 86.9 ps at FF, shift phase 3 128.1 ps at SS, other phases at most 66.8 ps (open); the tree stage of 7bc0930 took the tree stage's core spread from 146.4 to 91.1 ps on run 018's scan database (not routed) | run 018, `make own-checks` |
 | SLVT share, top | at most 28% | 0.07% | run 018, `make own-checks` |
-| IR drop and power, top | 2.0% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW); the whole run's power and ir pass with the slices at 0 W | run 018, `signoff/ir` |
+| IR drop and power, top | 2.0% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW, slices at 34 mW, a variant run before the GDS fix); the whole run's power and ir passed with the slices at 0 W (GDS mismatch) | run 018, `signoff/ir` |
 | DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 018, sign-off drc |
 | Clocks, top | port registers near the mean arrival, clock slew | 1 clock pin at 63 ps against 60 ps at TT in every mode (open; run 012: 21 pins, 95.2 ps); port registers pass (run 012: one 1.1 ps over) | run 018, sign-off clocks |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,725 to 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 018, `make own-checks` |
@@ -127,12 +131,11 @@ Open, from run 018 unless named:
   slice scan inputs that the top's scan stitching rewires, and reads the slice RTL's
   constant xbs_flit[77] against a free macro pin. The scan shift simulation stands in
   for the first.
-- The command counts each slice at 0 W in the top's power and ir, though its help gives
-  a hardened block its own run's power by default (cause not yet found); the whole run's
-  ir therefore passes on the top's own cells alone, and the IR variants state each
-  slice's power by `power.macro_mw` from run 017's slice runs.
-- The top's levels check (the slice's GDS was streamed again after its own run; its run
-  is repeated on it) and record check (no whole top run with `--record` yet).
+- The whole top run's power and ir counted each slice at 0 W, since the slice's run no
+  longer matched its re-streamed GDS; after the slice's run was repeated, the power
+  check alone counts 34 mW a slice, but ir has not been run again in a whole run.
+- The top's record check (no whole top run with `--record` yet), and a whole top run in
+  which levels passes (it passes alone, after the slice's repeated run).
 - The slice's func FF IR variant (0.406% on VDD, run 017); run 019's slice, which moves
   that buffer onto a strap pair, is not routed to the end, and no top stands on it.
 - Review rows R3 (top slack) and R7 (the slice's func FF drop).
