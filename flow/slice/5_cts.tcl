@@ -103,7 +103,7 @@ proc row_at {x0 y0 x1} {
 # registers spread 24 um across two banks went 2 um further from them, and
 # their clock slew rose from 47 to 78 ps at SS (75 ps at TT in sign-off,
 # against 60 ps). Returns 0 where no pair and row take it.
-proc place_on_strap {inst y reach {centre ""} {sinks ""} {span_reach 0}} {
+proc place_on_strap {inst y reach {centre ""} {sinks ""}} {
   global strap_pairs held_on_straps dbu
   set master [$inst getMaster]
   set width  [$master getWidth]
@@ -117,14 +117,8 @@ proc place_on_strap {inst y reach {centre ""} {sinks ""} {span_reach 0}} {
     lassign $pair pair_x low high
     if {$low > $y || $high < $y + $height} continue
     set distance [expr {abs($pair_x - $centre)}]
+    if {$distance > $reach * $dbu} continue
     if {$sinks ne "" && [box_distance $pair_x $sinks] > [box_distance $centre $sinks]} continue
-    if {$distance > $reach * $dbu} {
-      # Further, up to span_reach, only to a pair inside the loads' span,
-      # where the move shortens some load wires as much as it lengthens
-      # others.
-      if {$sinks eq "" || $distance > $span_reach * $dbu} continue
-      if {[box_distance $pair_x $sinks] > 0} continue
-    }
     lappend candidates [list $pair_x $distance]
   }
   foreach candidate [lsort -integer -index 1 $candidates] {
@@ -212,7 +206,7 @@ proc hold_clock_drivers_on_straps {} {
   foreach inst [clock_drivers] {
     if {[lsearch -exact $held_on_straps $inst] >= 0} continue
     lassign [$inst getLocation] x y
-    if {[place_on_strap $inst $y $::tree_strap_reach "" [sink_span $inst] $::tree_span_reach]} {
+    if {[place_on_strap $inst $y $::tree_strap_reach "" [sink_span $inst]]} {
       incr moved
     } else {
       incr left
@@ -233,13 +227,6 @@ proc release_strap_holds {} {
 # never move away from their loads, and further for the bank clock
 # buffers, whose rows beside the pins are partly taken.
 set tree_strap_reach 1.6
-# In run 017 the h1 clock root buffer clkbuf_0_u_accum.h1_clk stood 2 um
-# from the nearest strap pair that reaches its row, beyond the 1.6 um, and
-# the slice dropped 0.406% on VDD there (functional load at FF) against
-# 0.4%: at its row the pairs, 2.7 um apart elsewhere, stop at x 90.58 um
-# and start again at 114.88 um, around the banks' own grid. A pair inside
-# the loads' span is therefore taken up to one pair pitch (2.7 um) away.
-set tree_span_reach 2.7
 set bank_strap_reach 6.0
 
 set strap_pairs [strap_pairs]
