@@ -59,3 +59,12 @@ shift or capture. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, a
 scan flop has only an inverted output, so the data inverts at each flop of a chain, and the
 pattern generator must allow for it. The chain and phase definitions of the hand-off give
 each chain's segments, lengths and phases.
+
+6 Power
+=======
+
+The specification allows 3% of static IR drop per rail at 1.25 times the load, which is
+2.4% at the simulated load. The drops of the two levels add: the top takes 1.8% from the
+bumps to each slice's M7 supply pins, and the slice takes 0.6% from those pins to its
+cells. A chip that feeds the block other than from the 50 um bump array over the M9 mesh
+must keep the drop at the slices' supply pins within the top's share.

@@ -47,8 +47,17 @@ Drain path          pairs the final words of a beat, four-beat FIFO             
 
 ``LANES`` sets the number of FP32 elements that a slice adds per cycle. The value whose
 slice size lies nearest 24,000 cells at the first synthesis is kept. At two lanes the slice
-has 29,320 cells and at one lane 18,557 (run 001), so ``LANES`` is 2. A beat then takes two
+has 29,320 cells and at one lane 18,557 (run 001), so ``LANES`` is 2: one lane lands further
+from the estimate (5,443 cells under it) than two (5,320 over it). A beat then takes two
 cycles, each slice retires two accumulations per cycle and the unit retires 16.
+
+The planned size is therefore what ``LANES = 2`` gives, not the specification's estimate.
+In the sign-off size check of runs 017 and 018, the slice has 29,316 cells at synthesis and
+33,990 placed, and the top 20,779 and 31,220. The unit then has about 303,000 placed cells
+(eight slices and the top), against the specification's estimate of about 211,000. The
+locked ``cells`` bar of each level is the size check's ceiling, set at twice the level's
+estimate because synthesis settings alone move a count by half; it does not restate the
+specification's estimates, and both levels lie under it.
 
 2.2 Accumulate pipeline
 -----------------------
@@ -313,7 +322,7 @@ Hold buffers                               under 8% of cell      under 4%: no ph
                                            area at each level    repair, banks clocked early
 SLVT cells                                 at most 28%           LVT first, SLVT only on
                                                                  failing paths
-Static IR drop at 1x load                  2.4% per rail         top 2.0%, slice 0.4%
+Static IR drop at 1x load                  2.4% per rail         top 1.8%, slice 0.6%
 =========================================  ====================  ================================
 
 6.3 IR drop
@@ -321,9 +330,14 @@ Static IR drop at 1x load                  2.4% per rail         top 2.0%, slice
 
 The limit of 3% applies at 1.25 times each load. Static drop scales with current, so the
 limit at the simulated load is 3% / 1.25 = 2.4%. The drops of the two levels add, so the
-top takes 2.0% from bump to slice pin and the slice 0.4% from pin to cell. The functional
+top takes 1.8% from bump to slice pin and the slice 0.6% from pin to cell. The functional
 load is the sustained workload with banks at 3 mW each, and the shift load is the shift
 simulation with banks at 0.2 mW each. Both are judged at the slow and the fast corner.
+
+The first split, 2.0% at the top and 0.4% in the slice, was set before either grid existed.
+With both grids built, the slice drops at most 0.41% (run 017, functional load at FF) and
+the top at most 1.00% with the slices' power counted (run 018, functional load at SS), so
+the split moved to 1.8% and 0.6%. The sum per rail stays 2.4%.
 
 7 Power Grid
 ============

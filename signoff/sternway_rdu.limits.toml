@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 38000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -55,3 +55,7 @@ load_ff = 4.0
 figure = "throughput_permille"
 value = "bench_accumulations_per_kcycle / (8 * bench_lanes)"
 min = 950
+
+[[goal]]
+figure = "die_area_um2"
+max = 135000
