@@ -370,17 +370,22 @@ module sternway_rdu #(
   // ---------------------------------------------------------------------------
   // Crossbar
   // ---------------------------------------------------------------------------
-  // Lane mask into the crossbar
+  // Lane mask into and out of the crossbar
   // At two lanes every flit carries both lanes, so the mask is tied here.
   // The slice drives it from a constant, which its hardened timing view
-  // cannot carry, and the crossbar registers would be left unclocked.
+  // cannot carry, and the crossbar registers would be left unclocked. The
+  // receive side is tied as well, so that no register carries the constant
+  // mask to the slices.
   logic [7:0][79:0] send_flit;
+  logic [7:0][79:0] receive_flit;
 
   for (genvar source = 0; source < 8; source++) begin : gen_send_flit
     if (LANES == 2) begin : gen_both_lanes
       assign send_flit[source] = {xbs_flit[source][79:78], 2'b11, xbs_flit[source][75:0]};
+      assign xbr_flit[source]  = {receive_flit[source][79:78], 2'b11, receive_flit[source][75:0]};
     end else begin : gen_one_lane
       assign send_flit[source] = xbs_flit[source];
+      assign xbr_flit[source]  = receive_flit[source];
     end
   end
 
@@ -395,7 +400,7 @@ module sternway_rdu #(
     .send_flit     (send_flit),
     .receive_valid (xbr_valid),
     .receive_ready (xbr_ready),
-    .receive_flit  (xbr_flit)
+    .receive_flit  (receive_flit)
   );
 
   // ---------------------------------------------------------------------------
