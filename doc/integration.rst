@@ -60,6 +60,14 @@ scan flop has only an inverted output, so the data inverts at each flop of a cha
 pattern generator must allow for it. The chain and phase definitions of the hand-off give
 each chain's segments, lengths and phases.
 
+In both test modes the reset synchronizers are bypassed, so ``rst_core_n`` and
+``rst_axi_n`` reach their registers directly, and in each slice they force the handshake
+outputs idle without a register. The tester must change a reset port only with the
+``clk_test`` edge that opens a test cycle, and hold it for the whole cycle. The block's
+test-mode constraints then give each reset wire the time to the edge of the phase that
+clocks its registers: 1,250, 2,500 and 3,750 ps for columns 2, 1 and 0 (phases 1, 2 and
+3), and one test period, 5,000 ps, for column 3 and the AXI domain (phase 0).
+
 6 Power
 =======
 

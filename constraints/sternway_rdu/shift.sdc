@@ -124,10 +124,22 @@ for {set column 0} {$column < 4} {incr column} {
 set_input_delay -clock clk_test 0 [get_ports {rst_core_n rst_axi_n}]
 
 # The reset synchronizers are bypassed in test modes, so each reset port
-# reaches its registers directly. Its wire is bounded to one phase step, and
-# hold has no meaning for a reset that the tester holds static.
-set_max_delay $phase_step -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}] \
-  -to [all_registers -data_pins]
+# reaches its registers directly, through the slices' reset-forced outputs
+# too. The tester changes a reset port only with the clk_test edge that
+# opens a test cycle (phase 0) and holds it static for the cycle, so hold
+# has no meaning for it. A register on phase p first samples the change at
+# that phase's edge, p x 1250 ps after the cycle opens; a register on phase
+# 0 (column 3 and the AXI domain) samples it at the next cycle's opening
+# edge, one test period later. Each reset wire is bounded to the time of
+# the phase that clocks its register, counted from the clock sources. Run
+# 018 showed a path from rst_core_n through u_slice_4's forced drain
+# outputs into u_slice_0 (column 0, phase 3) of 1,625.9 ps at SS, which the
+# first bound, one phase step for every register, did not allow.
+foreach reset_phase {0 1 2 3} reset_clock $phase_clocks {
+  set reset_bound [expr {$reset_phase == 0 ? $test_period : $reset_phase * $phase_step}]
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}] \
+    -to [all_registers -data_pins -clock $reset_clock]
+}
 # Reset ports to outputs: the bypassed reset also forces the handshake
 # outputs idle without a register, so that path is bounded to one test
 # period, of which the output budget is spent outside.
