@@ -12,6 +12,7 @@ all: slice
 include flow/common/common.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
+-include flow/handoff/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 
@@ -20,13 +21,13 @@ include flow/slice/slice.mk
 # ---------------------------------------------------------------------------
 # Function checks of both levels, the slice flow through placement with its
 # floorplan check and early sign-off, the top's early sign-off on its
-# synthesized netlist, and the four-state reset check.
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early
+# synthesized netlist, the four-state reset check and the latency monitors.
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early ci-latency
 
-# The four parts are independent and run side by side; the flow part runs
+# The five parts are independent and run side by side; the flow part runs
 # its slice placement before the top's early check, which reads it.
 ci:
-	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-flow ci-xcheck
+	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-flow ci-xcheck ci-latency
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,coverage,mutants \
@@ -50,6 +51,11 @@ ci-top-early:
 
 ci-xcheck:
 	scripts/xcheck.sh
+
+# Receive-to-write and slice-to-slice latencies on every run of the top
+# bench, measured inside the slices, which sign-off's bench may not reach.
+ci-latency:
+	tb/run_latency.sh
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents

@@ -98,7 +98,10 @@ fix.
      - The plan gives the load edge of every register, with the bank write at edge 7 and
        forwards from RES, WR, H1 and H2 at distances 3 to 6.
      - Pipeline model ``model/accumulate.m``; bench run ``distances`` makes every distance
-       from 1 to 7 occur; RTL assertion on the receive-to-write latency.
+       from 1 to 7 occur; the latency monitors of ``tb/rdu_latency_tb.sv`` (``make
+       ci-latency``) check at most 8 cycles from the receive port to the bank write on
+       every run of the top bench (maximum 8, over 251,936 writes). The RTL has assertions
+       on distances 1 and 2 only.
    * - R9
      - The slice outline sized from the synthesized area gave a final utilization of 56 to
        65%.

@@ -259,6 +259,14 @@ module sternway_rdu_tb;
   logic [31:0] add_vectors  [8192];
   logic [31:0] tree_vectors [4096];
 
+  // test-mode phase watch
+  bit          phase_watch = 1'b0;
+  real         phase_origin;
+  logic [31:0] ready_previous;
+  logic [31:0] ready_rose;
+  logic [4:0]  axi_previous;
+  int          axi_changes;
+
   // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
@@ -1278,6 +1286,10 @@ module sternway_rdu_tb;
     core_release_axi_cycle = 0;
     irq_previous          = 1'b0;
     irq_rise_cycle        = -1;
+    phase_watch           = 1'b0;
+    phase_origin          = 0.0;
+    ready_rose            = '0;
+    axi_changes           = 0;
   endtask
 
   // both resets from time zero, released apart at random points
@@ -1470,6 +1482,127 @@ module sternway_rdu_tb;
   // Run: shift
   // ---------------------------------------------------------------------------
 
+  // Test-mode clock phases
+  // Each column's clock and the AXI domain clock rise a fixed time after a
+  // clk_test rising edge: column k on phase 3-k, the AXI domain on phase 0.
+  // Phases 0 and 1 are clk_test and clk_test_q, phases 2 and 3 their inversions.
+  localparam real TEST_PERIOD_NS     = 5.0;
+  localparam real TEST_DRIVE_NS      = 0.6;
+  localparam real PHASE_TOLERANCE_NS = 0.01;
+  localparam real AXI_EDGE_NS        = 0.0;
+  localparam int  TEST_WAIT_CYCLES   = 20;
+
+  function automatic real column_edge_ns(input int column);
+    return TEST_PERIOD_NS * real'(3 - column) / 4.0;
+  endfunction
+
+  task automatic check_phase(input string what, input real expected_ns);
+    real offset;
+    offset = $realtime - phase_origin;
+    offset = offset - TEST_PERIOD_NS * $floor(offset / TEST_PERIOD_NS);
+    if (offset > TEST_PERIOD_NS - PHASE_TOLERANCE_NS)
+      offset = offset - TEST_PERIOD_NS;
+    if (offset < expected_ns - PHASE_TOLERANCE_NS || offset > expected_ns + PHASE_TOLERANCE_NS)
+      fail($sformatf("%s changed %0.3f ns after a clk_test rising edge in test mode, expected %0.3f ns",
+                     what, offset, expected_ns));
+  endtask
+
+  always @(core_ready) begin : column_phase_watch
+    for (int p = 0; p < PORTS; p++) begin
+      if (phase_watch && core_ready[p] !== ready_previous[p]) begin
+        check_phase($sformatf("core_ready[%0d] (column %0d)", p, (p / 4) % 4), column_edge_ns((p / 4) % 4));
+        if (core_ready[p] === 1'b1)
+          ready_rose[p] = 1'b1;
+      end
+    end
+    ready_previous = core_ready;
+  end
+
+  always @(axi_awready or axi_wready or axi_bvalid or axi_arready or axi_rvalid) begin : axi_phase_watch
+    if (phase_watch && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== axi_previous) begin
+      check_phase("an AXI handshake output", AXI_EDGE_NS);
+      axi_changes++;
+    end
+    axi_previous = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+  end
+
+  // AXI write on clk_test, AW and W together
+  task automatic test_mode_write(input logic [11:0] addr, input logic [31:0] data);
+    bit         aw_done;
+    bit         w_done;
+    bit         b_now;
+    logic [1:0] resp;
+    int         waited;
+
+    @(posedge clk_test);
+    #(TEST_DRIVE_NS);
+    axi_awaddr  = addr;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+    aw_done     = 1'b0;
+    w_done      = 1'b0;
+    resp        = 2'bxx;
+    waited      = 0;
+    forever begin
+      @(posedge clk_test);
+      aw_done = aw_done || (axi_awvalid && axi_awready);
+      w_done  = w_done || (axi_wvalid && axi_wready);
+      b_now   = axi_bvalid && axi_bready;
+      if (b_now)
+        resp = axi_bresp;
+      #(TEST_DRIVE_NS);
+      if (aw_done)
+        axi_awvalid = 1'b0;
+      if (w_done)
+        axi_wvalid = 1'b0;
+      if (b_now) begin
+        axi_bready = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > TEST_WAIT_CYCLES)
+        fail($sformatf("test mode: write to %h not answered within %0d clk_test cycles", addr, TEST_WAIT_CYCLES));
+    end
+    if (resp != OKAY)
+      fail($sformatf("test mode: write of %h to %h answered %b, expected OKAY", data, addr, resp));
+  endtask
+
+  // A job started in test mode opens every core port on its column's phase.
+  // The resets act directly in test mode, and the test clocks clear the
+  // registers while they are low.
+  task automatic check_test_phases();
+    scan_en    = 1'b0;
+    rst_core_n = 1'b0;
+    rst_axi_n  = 1'b0;
+    repeat (4) @(posedge clk_test);
+    phase_origin = $realtime;
+    #(TEST_DRIVE_NS);
+    rst_core_n = 1'b1;
+    rst_axi_n  = 1'b1;
+    #(TEST_DRIVE_NS);
+    ready_rose  = '0;
+    axi_changes = 0;
+    phase_watch = 1'b1;
+
+    repeat (8) @(posedge clk_test);
+    test_mode_write(REG_LENGTH, 32'd2);
+    test_mode_write(REG_L2_BASE, 32'h0);
+    test_mode_write(REG_CTRL, 32'h1);
+    repeat (8) @(posedge clk_test);
+    #(TEST_DRIVE_NS);
+
+    phase_watch = 1'b0;
+    if (ready_rose != '1)
+      fail($sformatf("test mode: core_ready of ports %h did not rise after START", ~ready_rose));
+    if (axi_changes == 0)
+      fail("test mode: no AXI handshake output changed");
+    note($sformatf("test mode: %0d core ports opened on their column phases, %0d AXI output changes on phase 0",
+                   $countones(ready_rose), axi_changes));
+  endtask
+
   task automatic test_shift();
     real shift_start;
     real shift_end;
@@ -1494,6 +1627,7 @@ module sternway_rdu_tb;
     @(posedge clk_test);
     #0.6;
     scan_en = 1'b0;
+    check_test_phases();
     test_clock_on = 1'b0;
     #10;
     test_mode = 1'b0;
@@ -2012,6 +2146,18 @@ module sternway_rdu_tb;
         default: ;
       endcase
       run_job(lengths[i], random_base(), DATA_WIDE);
+    end
+
+    // Clusters wait before their last beat longest first, so each short last
+    // granule is queued at the crossbar when the previous cluster's passes and
+    // the two reach the home slice back to back. Two words apart, the second
+    // waits one cycle in RX behind the first in RD.
+    for (int home = 1; home < CLUSTERS; home++) begin
+      set_stalls(0, 0);
+      l2_ready_percent = 100;
+      for (int p = 0; p < PORTS; p++)
+        last_delay[p] = (CLUSTERS - 1 - p / 4) * 12;
+      run_job(8 * home + 2, random_base(), DATA_WIDE);
     end
 
     for (int length = 2; length <= 14; length += 2) begin
