@@ -42,6 +42,32 @@ utl::info FLW 140 "buffered one by one: $held_ports"
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# The two clock gates of each skid buffer clock its main and its skid
+# registers, between which every scan and hold path of the skid runs. In
+# run 018 the global placer put them apart, so their branches of the tree
+# differed by 120 ps on u_crossbar.u_source_7.u_midpoint_skid. Each pair now
+# stands side by side at its midpoint, so the tree builder reaches both from
+# one place.
+set gate_pairs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*)\.u_main_gate\.u_icg$} $name -> skid]} continue
+  set other [$block findInst $skid.u_skid_gate.u_icg]
+  if {$other eq "NULL"} {
+    utl::error FLW 148 "$skid has a main clock gate but no skid clock gate"
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$other getLocation] x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  $inst setLocation $x $y
+  $other setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr gate_pairs
+}
+utl::info FLW 149 "$gate_pairs skid clock gate pairs placed side by side"
+
+set held_sinks {}
+
 # In the test modes column 3 and the AXI domain share phase 0 from the
 # clk_test port. The AXI mux goes beside the column 3 mux before the test
 # clock nets are buffered, so both take that phase over the same wire.
@@ -51,6 +77,7 @@ if {$column_3_mux eq "NULL" || $axi_mux eq "NULL"} {
   utl::error FLW 141 "the column 3 or AXI clock mux is missing"
 }
 lassign [$column_3_mux getLocation] mux_x mux_y
+$axi_mux setPlacementStatus PLACED
 $axi_mux setLocation [expr {$mux_x + [[$column_3_mux getMaster] getWidth]}] $mux_y
 
 # Timing-driven placement buffered clk_test toward the AXI mux where it was
@@ -90,6 +117,9 @@ set_case_analysis 0 $held_inputs
 
 detailed_placement
 check_placement -verbose
+foreach {inst status} $held_sinks {
+  $inst setPlacementStatus $status
+}
 global_connect
 require_connected_supplies
 

@@ -39,9 +39,17 @@ write_stage_metrics 7_groute_unrepaired
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 
+# Repair here aims at a detailed route that the ECO can pass on unchanged,
+# since any ECO change costs another detailed route over the whole die
+# (about 100 minutes). Slew is repaired to a margin below the limit, and
+# hold to a margin that covers its loss from global to detailed routes
+# (run 018: +4.9 ps here at FF, -6.3 ps on the extracted routes).
+set groute_slew_margin 20
+set groute_hold_margin 15.0
+
 set held_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $held_inputs
-repair_design
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 set_case_analysis 0 $held_inputs
 
 unset_dont_use [get_lib_cells $slvt_cells]
@@ -49,7 +57,7 @@ repair_timing -setup -setup_margin $setup_margin
 set_dont_use [get_lib_cells $slvt_cells]
 
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement

@@ -103,6 +103,11 @@ set test_hold_margin   10.0
 # Slew and capacitance margin, in percent of the Liberty limits, of the
 # ECO's repair on the extracted wires (7_eco.tcl).
 set eco_slew_margin    20
+# Setup and hold margins of the ECO's repair steps on the extracted wires.
+# The route step keeps the clock wires and routes only the touched nets,
+# whose wires may differ from the estimate that repair made for them.
+set eco_setup_margin   5.0
+set eco_hold_margin    5.0
 # Hold repair picks the hold buffer with the most delay per area. Offered
 # HB3xp67 and HB4xp67 as well, it put HB4xp67 (37 ps at FF) on paths that
 # needed under 20 ps, and the hold buffer area at the tree rose from 317 to

@@ -206,6 +206,8 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.hash
 	$(call run_logged,$(TOP_LOGS)/7_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
 	  $(OPENROAD) -no_init -exit flow/top/7_droute.tcl)
 
+$(TOP_BUILD)/7_route.drc.rpt: $(TOP_BUILD)/7_route.odb
+
 top-route: $(TOP_BUILD)/7_route.odb
 
 # Parasitics of the routed top, in a session of their own
@@ -217,15 +219,30 @@ $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_extract.hash
 	$(call run_logged,$(TOP_LOGS)/7_extract.log,$(TOP_ENV) \
 	  $(OPENROAD) -no_init -exit flow/top/7_extract.tcl)
 
-# Timing ECO on the routed top; without a miss it passes the database on.
+# Timing ECO on the routed top: repair steps in functional mode and in each
+# test mode and corner, each a session of its own, and then a route of the
+# nets they touched (7_eco.tcl).
+TOP_ECO_REPAIR_STEPS := func capture_slow shift_slow capture_fast shift_fast
+
 $(eval $(call content_stamp,$(TOP_BUILD)/7_eco.hash, \
-  $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
-  flow/top/7_eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_FLOW_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
-  $(OPENROAD_VERSION) threads $(TOP_ROUTE_THREADS)))
+  $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef $(TOP_BUILD)/7_route.drc.rpt \
+  $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+  flow/top/7_eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
-	$(call run_logged,$(TOP_LOGS)/7_eco.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
-	  $(OPENROAD) -no_init -exit flow/top/7_eco.tcl)
+	@mkdir -p $(TOP_LOGS)
+	@for step in $(TOP_ECO_REPAIR_STEPS); do \
+	  log=$(TOP_LOGS)/7_eco_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_eco.tcl  > $$log"; \
+	  start=$$(date +%s); \
+	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_eco.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
+	done
+	$(call run_logged,$(TOP_LOGS)/7_eco_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_eco.tcl)
 
 top-eco: $(TOP_BUILD)/7_eco.odb
 
