@@ -39,13 +39,12 @@ write_stage_metrics 7_groute_unrepaired
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 
-# Repair here aims at a detailed route that the ECO can pass on unchanged,
-# since any ECO change costs another detailed route over the whole die
-# (about 100 minutes). Slew is repaired to a margin below the limit, and
-# hold to a margin that covers its loss from global to detailed routes
-# (run 018: +4.9 ps here at FF, -6.3 ps on the extracted routes).
+# Slew is repaired to a margin below the limit, so that the detailed route
+# leaves the ECO no slew miss: any ECO change costs another detailed route
+# over the whole die (about 100 minutes). A hold margin of 15 ps here took
+# the hold buffers from 5.99% to 10.74% of cell area, over the 8% limit
+# (run 020), so hold keeps the tree stage's margin.
 set groute_slew_margin 20
-set groute_hold_margin 15.0
 
 set held_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $held_inputs
@@ -57,7 +56,7 @@ repair_timing -setup -setup_margin $setup_margin
 set_dont_use [get_lib_cells $slvt_cells]
 
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
