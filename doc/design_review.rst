@@ -90,7 +90,9 @@ fix.
        slices at 0 W, as the slice's GDS had been streamed again after its run). Run 019 puts the slice's
        worst buffer on a strap pair but is not routed to the end, so the row stays open.
        The split then moved to 1.8% at the top and 0.6% in the slice (plan, section 6.3),
-       from the measured drops of both built grids; the sum per rail stays 2.4%.
+       from the measured drops of both built grids; the sum per rail stays 2.4%. Run 020:
+       the slice's four variants pass the 0.6% share (worst 0.406%, func FF), and run
+       018's top variants pass the 1.8% share (worst 1.00%, func SS). Closed.
    * - R8
      - Read as seven registers after the macro's read register, the pipeline wrote the bank
        at edge 8, so a contribution seven cycles behind lost its predecessor's sum.

@@ -11,7 +11,9 @@ RTL freeze: the RTL is frozen at commit 3a1fc5b, whose last change held ``scan_o
 outside the test modes after the top's placement (run 010) showed the chains' return wire
 missing its functional budget. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. CI runs bench, coverage and mutants on both
-levels from the freeze on.
+levels from the freeze on. One such change followed: commit d817b35 ties the lane mask
+on the crossbar's receive side at the top, for the reason given by run 018's ``rtl``
+check (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +238,25 @@ levels from the freeze on.
      - .
      - 4,346 (global route)
      - ``019-slice-span-reach.rst``
+   * - 020
+     - top
+     - e9ae256
+     - column-segment trials through global route (tree spread 66 to 73 ps; global route overflowing, stopped)
+     - +10.8 (tree)
+     - 0
+     - +4.9 (tree, FF)
+     - not cleared
+     - .
+     - 4,809 (tree)
+     - ``020-top-column-segments.rst``
+   * - 020
+     - top
+     - 7d0b488
+     - global route without segments (tree spread 100.4 ps SS); stepped ECO tried on run 018's routed top
+     - +10.8 (global route)
+     - 0
+     - +4.5 (global route, FF)
+     - 0
+     - .
+     - 4,619 (global route)
+     - ``020-top-column-segments.rst``
