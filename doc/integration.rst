@@ -30,6 +30,21 @@ budget of the ``axi_`` ports is timed against ``clk_axi`` at the block's port. T
 and AXI trees inside the block are balanced to the same insertion delay at the registers
 that pass job settings and status between the two domains.
 
+The clock tree latencies in the timing views of the hand-off, from the block's clock pin
+to the registers (run 018), are given below. The top's figures include the slices'
+own trees.
+
+==================================  ==============  ==============  ==============
+Latency                             SS              TT              FF
+==================================  ==============  ==============  ==============
+``sternway_rdu``, ``clk_core``      445 to 842 ps   341 to 631 ps   281 to 509 ps
+``sternway_rdu``, ``clk_axi``       700 to 726 ps   528 to 547 ps   426 to 441 ps
+``rdu_slice``, ``clk``              163 to 259 ps   125 to 193 ps   104 to 158 ps
+==================================  ==============  ==============  ==============
+
+``clk_test`` and ``clk_test_q`` keep a fixed phase step of 1,250 ps, so the four shift
+phases rise at 0, 1,250, 2,500 and 3,750 ps of each 5,000 ps test cycle.
+
 3 Resets
 ========
 
@@ -58,7 +73,21 @@ shift or capture. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, a
 ``scan_out`` is held at 0 while ``test_mode`` is 0, so it has no functional timing. The ASAP7
 scan flop has only an inverted output, so the data inverts at each flop of a chain, and the
 pattern generator must allow for it. The chain and phase definitions of the hand-off give
-each chain's segments, lengths and phases.
+each chain's segments, lengths and phases. Column k shifts and captures on phase
+3 - k, and column 3 shares phase 0 with the AXI domain, so every phase crossing goes from
+a later phase to an earlier one. Capture pulses each phase once, in the order 0, 1, 2, 3.
+
+======================  ==========================================================
+Test item               Value
+======================  ==========================================================
+Chains                  8, ``scan_in[i]`` to ``scan_out[i]``, 4,725 to 4,737 flops
+                        each (run 018), every flop inverting
+Chain order             top segment, then the south and north slice of each
+                        column from west to east, then a return wire to the west
+Port budget             2,500 ps outside the block for every port in both test
+                        modes, against the phase of the port's column
+Reset ports             as below
+======================  ==========================================================
 
 In both test modes the reset synchronizers are bypassed, so ``rst_core_n`` and
 ``rst_axi_n`` reach their registers directly, and in each slice they force the handshake
@@ -76,3 +105,38 @@ The specification allows 3% of static IR drop per rail at 1.25 times the load, w
 bumps to each slice's M7 supply pins, and the slice takes 0.6% from those pins to its
 cells. A chip that feeds the block other than from the 50 um bump array over the M9 mesh
 must keep the drop at the slices' supply pins within the top's share.
+
+The mesh has VDD and VSS pairs of 0.98 um M8 straps on a 2.96 um pitch and 2.0 um M9
+straps on a 6.0 um pitch, fed by 16 um bumps on a 50 um checkerboard. The measured drops
+at 1x load, with each slice's power from its own runs, are given below (run 018 for the
+top, run 017 for the slice).
+
+================  ==================  ==================
+Load and corner   Top (bump to pin)   Slice (pin to cell)
+================  ==================  ==================
+Functional, SS    1.00%               0.367%
+Functional, FF    0.84%               0.406%
+Shift, SS         0.39%               0.122%
+Shift, FF         0.32%               0.128%
+================  ==================  ==================
+
+Two figures rest on estimates. The banks have a typical timing view only, used at every
+corner. Their power comes from the kit's Liberty, which gives 4.7 mW a bank on the
+workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so the drops above
+overstate the banks' share.
+
+7 Ports
+=======
+
+The ports are placed and timed as given below. Inputs are modelled as driven by a
+BUFx2 cell and outputs as loaded with 4 fF (8 fF on the L2 port).
+
+==================  =============  =======  ==============================================
+Ports               Side           Layer    Budget outside the block
+==================  =============  =======  ==============================================
+Core ports          north, south   M5       470 ps of the 1,176 ps core period
+L2 port             east           M4       650 ps, registered in the last drain stage
+AXI4-Lite           east           M4       1,176 ps of the 2,352 ps AXI period
+Clocks, resets,     west           M4       test ports: 2,500 ps in the test modes
+test ports
+==================  =============  =======  ==============================================
