@@ -40,7 +40,7 @@ out. With the skid clock gates placed in pairs and the late-register taps, the s
 at the tree stage is 100.4 ps at SS (run 018: 146.4 ps), and global route has no
 overflow, setup +10.8 ps and hold +4.5 ps at FF. Its detailed route had not finished
 when these figures were committed. The new ECO stage, which repairs every mode at SS
-and FF on the extracted wires and routes only the nets it touched, cleared run 018's
+and FF on the extracted wires and routes only the nets it touched, repaired run 018's
 hold and capture setup misses on a copy of its routed database (func hold -6.3 to +5.0
 ps, capture setup -18.8 to +34.5 ps), but its route step was stopped before it ended.
 
