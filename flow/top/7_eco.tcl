@@ -11,15 +11,27 @@
 #   shift_slow     shift mode at SS: hold
 #   capture_fast   capture mode at FF: hold
 #   shift_fast     shift mode at FF: hold
-#   route          routes again only the nets that the steps touched
+#   route          global routes of the nets that the steps touched, then a
+#                  detailed route of every net from the global routes
 # Each repair step legalizes the cells it added or changed while every
 # other cell stays where it is, and saves its database for the next step.
-# The route step keeps every other wire, clock wires included, so that the
-# repaired hold holds on the wires it was repaired on.
+# The route step destroys every wire and keeps the global routes, which
+# are the routed database's own except on the touched nets, so the new
+# wires follow the ones that the repair was timed on.
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
 source flow/top/closure.tcl
+
+# The route step routes every net again from its global route, which can
+# move a repaired path's hold by a few picoseconds (up to 7 ps in the
+# sign-off tool's closing notes for a whole route from kept global
+# routes), so hold is repaired to that much more than the margin that the
+# settings give the earlier stages. (The note on eco_hold_margin in
+# settings.tcl describes the route step up to run 021, which kept the clock
+# wires; it stays as it is, since an edit there reruns every top stage.)
+set eco_reroute_hold_allowance 5.0
+set eco_hold_margin [expr {$eco_hold_margin + $eco_reroute_hold_allowance}]
 
 set step $::env(ECO_STEP)
 set steps {func capture_slow shift_slow capture_fast shift_fast route}
@@ -231,32 +243,17 @@ proc count_markers {file_name} {
   return $markers
 }
 
-# Adds the nets of an instance's pins: signal and clock nets, or with
-# neighbour set, signal nets of at most neighbour_pins pins alone. Run 021
-# tried every signal net of a neighbour (up to 1,000 pins): the route
-# stopped at DRT-1231 on the same pin as with this limit, the scan enable
-# of a register with no changed cell near it, and its first iteration
-# had half as many markers again, so the limit stands.
-set neighbour_pins 32
-proc add_inst_nets {netsVar inst {neighbour 0}} {
+# Adds the signal and clock nets of an instance's pins
+proc add_inst_nets {netsVar inst} {
   upvar $netsVar nets
-  global neighbour_pins
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set type [$net getSigType]
-    if {$neighbour} {
-      if {$type ne "SIGNAL" || [llength [$net getITerms]] > $neighbour_pins} continue
-    } elseif {$type ni {SIGNAL CLOCK}} {
-      continue
-    }
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     dict set nets [$net getName] $net
   }
 }
 
-# The nets of every new, resized or moved cell. A removed buffer leaves its
-# nets joined under one name, whose remaining cells changed nothing, so the
-# net is found through its removed driver's old neighbours below.
+# The nets of every new, resized or moved cell
 set changed {}
 set touched {}
 dict for {name entry} $after {
@@ -271,72 +268,59 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
+# A removed buffer leaves its nets joined under one name, whose remaining
+# cells changed nothing: such a net, and any other, is found by a pin that
+# lies outside every one of its global routes.
+proc uncovered_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $guides]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set nets [$net getName] $net
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+      set covered 0
+      foreach guide $guides {
+        lassign $guide gx0 gy0 gx1 gy1
+        if {$x1 >= $gx0 && $x0 <= $gx1 && $y1 >= $gy0 && $y0 <= $gy1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+set uncovered [uncovered_nets]
 set repair_nets [dict size $touched]
+set touched [dict merge $touched $uncovered]
 # The routed database's own markers, if any were left
 set route_marked [marker_nets $build_dir/7_route.drc.rpt]
 set touched [dict merge $touched $route_marked]
 
-# In run 018 the ECO's route of the touched nets alone stopped at DRT-1231
-# on u_job_ctrl.job_active_reg/SI, an untouched pin (run 012: a scan enable
-# pin): the router finds a pin's access points with its neighbours' shapes,
-# and legalization had put a new or resized cell beside that register,
-# whose pin had kept its old wire and via. The signal nets of every cell
-# in the same or an adjacent row within neighbour_reach of a changed or
-# removed cell are routed again too, so that the router finds their access
-# anew. Clock nets and nets of many pins (the buffered scan enable and
-# reset trees) keep their wires; where one of their pins then has no
-# access, the retry below routes that net again.
-set neighbour_reach [expr {int(1.0 * $dbu)}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box yMin] - $row_height}] \
-    [expr {[$box xMax] + $neighbour_reach}] [expr {[$box yMax] + $row_height}]]
-}
-foreach name [dict keys $before] {
-  if {[dict exists $after $name]} continue
-  lassign [dict get $before $name] master_name x y
-  set master [[ord::get_db] findMaster $master_name]
-  lappend boxes [list [expr {$x - $neighbour_reach}] [expr {$y - $row_height}] \
-    [expr {$x + [$master getWidth] + $neighbour_reach}] [expr {$y + [$master getHeight] + $row_height}]]
-}
-# Boxes binned by row band, so each cell is compared with nearby boxes only
-set band [expr {$row_height * 4}]
-set binned {}
-foreach box $boxes {
-  lassign $box x0 y0 x1 y1
-  for {set b [expr {$y0 / $band}]} {$b <= $y1 / $band} {incr b} {
-    dict lappend binned $b $box
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  set cx0 [$box xMin]; set cy0 [$box yMin]; set cx1 [$box xMax]; set cy1 [$box yMax]
-  set b [expr {(($cy0 + $cy1) / 2) / $band}]
-  if {![dict exists $binned $b]} continue
-  foreach area [dict get $binned $b] {
-    lassign $area x0 y0 x1 y1
-    if {$cx1 > $x0 && $cx0 < $x1 && $cy1 > $y0 && $cy0 < $y1} {
-      add_inst_nets touched $inst 1
-      incr neighbours
-      break
-    }
-  }
-}
 if {![llength $changed] && !$removed && ![dict size $route_marked]} {
   utl::info FLW 214 "no repair and no routing marker: the routed database passes on"
   file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
   file mtime $build_dir/7_eco.odb [clock seconds]
   exit
 }
-utl::info FLW 202 [format "%d cells changed, %d removed; %d nets of theirs, %d at routing markers and %d more of %d neighbouring cells to route again" \
-  [llength $changed] $removed $repair_nets [dict size $route_marked] \
-  [expr {[dict size $touched] - $repair_nets - [dict size $route_marked]}] $neighbours]
+utl::info FLW 202 [format "%d cells changed, %d removed; %d nets of theirs, %d with a pin outside their global routes and %d at routing markers get new global routes" \
+  [llength $changed] $removed $repair_nets [dict size $uncovered] [dict size $route_marked]]
 
 # ---------------------------------------------------------------------------
 # Global routes of the touched nets
@@ -358,7 +342,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $build_dir/7_eco.congestion.rpt
 
 # ---------------------------------------------------------------------------
-# Detailed routing of the touched nets
+# Detailed routing of every net
 # ---------------------------------------------------------------------------
 proc destroy_wires {nets} {
   set count 0
@@ -372,7 +356,26 @@ proc destroy_wires {nets} {
   return $count
 }
 
-utl::info FLW 213 "wires of [destroy_wires $touched] touched nets destroyed; every other wire stays"
+# Every wire is destroyed, clock wires included, and every net is routed
+# from its global route. Runs 012, 018 and 021 kept the untouched wires
+# and routed the touched nets (run 021: also the small nets of every
+# neighbouring cell): each stopped at DRT-1231 on an untouched pin whose
+# net kept its wire (run 021: u_crossbar.u_dest_7.u_out_skid.skid_data[44]_reg/SE,
+# a register with no changed cell near it, in the third iteration, when
+# the router rips up wider). A kept net's pin gets no access point of its
+# own, so a later iteration that rips that net up cannot connect to it;
+# routing the named net again only moved the stop to the next such pin.
+# The router's first iteration reroutes every net in either case (run 021:
+# 37 minutes, as long as the whole route's), so keeping wires saved no
+# time. The whole route from the same global routes came out of run 021's
+# route stage with no marker.
+set all_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set all_nets [$net getName] $net
+  }
+}
+utl::info FLW 213 "wires of [destroy_wires $all_nets] nets destroyed; each is routed again from its global route"
 
 # A pin that the router still finds no access point for (DRT-1231) names
 # its net, whose wire is destroyed too before the router runs again. The
