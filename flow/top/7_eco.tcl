@@ -156,14 +156,16 @@ if {$step ne "route"} {
   # 1.25 ns (run 018: u_slice_2/drn_valid to column 1's drain merge clock
   # gate, -12.5 ps). Shift holds every clock gate open and shares capture's
   # phases and paths, so its setup follows capture's.
-  # A step repairs only where it finds a miss, since every change costs a
-  # detailed route over the whole die; it then repairs to the margin.
-  if {$step in {func capture_slow} && [lindex [worst_slacks] 0] < 0.0} {
+  # A step repairs where the worst slack is below its margin. Repairing only
+  # a miss left shift at FF with +0.7 ps hold and capture at FF with +4.4 ps
+  # (run 022's first repair), and the route step routes every net again,
+  # which can take a few picoseconds from either.
+  if {$step in {func capture_slow} && [lindex [worst_slacks] 0] < $eco_setup_margin} {
     unset_dont_use [get_lib_cells $slvt_cells]
     repair_timing -setup -setup_margin $eco_setup_margin
     set_dont_use [get_lib_cells $slvt_cells]
   }
-  if {[lindex [worst_slacks] 1] < 0.0} {
+  if {[lindex [worst_slacks] 1] < $eco_hold_margin} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells $hold_cells]
