@@ -11,13 +11,14 @@
 #   shift_slow     shift mode at SS: hold
 #   capture_fast   capture mode at FF: hold
 #   shift_fast     shift mode at FF: hold
-#   route          global routes of the nets that the steps touched, then a
-#                  detailed route of every net from the global routes
+#   route          a global route of the whole design, then a detailed
+#                  route of every net from it
 # Each repair step legalizes the cells it added or changed while every
 # other cell stays where it is, and saves its database for the next step.
-# The route step destroys every wire and keeps the global routes, which
-# are the routed database's own except on the touched nets, so the new
-# wires follow the ones that the repair was timed on.
+# The route step destroys every wire and routes again from a global route
+# of the repaired placement, which differs from the routed database's only
+# at the repaired cells, so the new wires follow the ones that the repair
+# was timed on.
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
@@ -190,9 +191,14 @@ if {$step ne "route"} {
 # ===========================================================================
 # Route step
 # ===========================================================================
+# Timing is loaded as in the global route stage, whose routes favour the
+# critical nets.
+read_top_corners
 read_db $source_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set_top_parasitics
+read_propagated_sdc func
 
 set before {}
 set handle [open $places_file r]
@@ -321,27 +327,40 @@ if {![llength $changed] && !$removed && ![dict size $route_marked]} {
   file mtime $build_dir/7_eco.odb [clock seconds]
   exit
 }
-utl::info FLW 202 [format "%d cells changed, %d removed; %d nets of theirs, %d with a pin outside their global routes and %d at routing markers get new global routes" \
+utl::info FLW 202 [format "%d cells changed, %d removed; %d nets of theirs, %d with a pin outside their old global routes, %d at routing markers" \
   [llength $changed] $removed $repair_nets [dict size $uncovered] [dict size $route_marked]]
 
 # ---------------------------------------------------------------------------
-# Global routes of the touched nets
+# Global routes
 # ---------------------------------------------------------------------------
-# The global router, started incrementally, routes again the nets whose
-# pins were joined while it watched. The repair steps ran in sessions of
-# their own, so each touched pin is joined to its net once more here.
+# The whole design is routed globally again, as the global route stage does.
+# An incremental global route in this session (the touched pins joined to
+# their nets again between -start_incremental and -end_incremental) left
+# 1,052 nets of two or more pins without any global route, the new nets of
+# the repair among them (run 022's first route step, which then stopped at
+# FLW-0203 after its detailed route), since the repair steps made them in
+# sessions of their own. The placement is the routed database's but for
+# the repaired cells, so most global routes come out as they were.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/7_eco.congestion.rpt
+
+# Every net of two or more pins needs a global route before the detailed
+# route, which leaves a net without one unrouted.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/7_eco.congestion.rpt
+if {[llength $unguided]} {
+  utl::error FLW 217 "[llength $unguided] nets have no global route, first [lrange $unguided 0 9]"
+}
 
 # ---------------------------------------------------------------------------
 # Detailed routing of every net
@@ -369,8 +388,8 @@ proc destroy_wires {nets} {
 # routing the named net again only moved the stop to the next such pin.
 # The router's first iteration reroutes every net in either case (run 021:
 # 37 minutes, as long as the whole route's), so keeping wires saved no
-# time. The whole route from the same global routes came out of run 021's
-# route stage with no marker.
+# time. The whole route from the global route stage's routes came out of
+# run 021's route stage with no marker.
 set all_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -425,8 +444,10 @@ proc route_touched {attempts} {
 }
 file delete -force $build_dir/7_eco.route.log
 route_touched 5
-if {![design_is_routed]} {
-  utl::error FLW 203 "nets are left unrouted after the ECO"
+# The routed database is kept for reading before the stage stops.
+if {![design_is_routed -verbose]} {
+  write_db $build_dir/7_eco.unrouted.odb
+  utl::error FLW 203 "nets are left unrouted after the ECO (database in 7_eco.unrouted.odb)"
 }
 
 # Markers left on wires that were kept are cleared by routing the nets at
