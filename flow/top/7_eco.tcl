@@ -331,39 +331,7 @@ utl::info FLW 202 [format "%d cells changed, %d removed; %d nets of theirs, %d w
   [llength $changed] $removed $repair_nets [dict size $uncovered] [dict size $route_marked]]
 
 # ---------------------------------------------------------------------------
-# Global routes
-# ---------------------------------------------------------------------------
-# The whole design is routed globally again, as the global route stage does.
-# An incremental global route in this session (the touched pins joined to
-# their nets again between -start_incremental and -end_incremental) left
-# 1,052 nets of two or more pins without any global route, the new nets of
-# the repair among them (run 022's first route step, which then stopped at
-# FLW-0203 after its detailed route), since the repair steps made them in
-# sessions of their own. The placement is the routed database's but for
-# the repaired cells, so most global routes come out as they were.
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/7_eco.congestion.rpt
-
-# Every net of two or more pins needs a global route before the detailed
-# route, which leaves a net without one unrouted.
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided]} {
-  utl::error FLW 217 "[llength $unguided] nets have no global route, first [lrange $unguided 0 9]"
-}
-
-# ---------------------------------------------------------------------------
-# Detailed routing of every net
+# Wires
 # ---------------------------------------------------------------------------
 proc destroy_wires {nets} {
   set count 0
@@ -397,6 +365,37 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 213 "wires of [destroy_wires $all_nets] nets destroyed; each is routed again from its global route"
+
+# ---------------------------------------------------------------------------
+# Global routes
+# ---------------------------------------------------------------------------
+# The whole design is routed globally again, as the global route stage does;
+# with every wire destroyed, the global router routes every net (it passes
+# over a net that has a wire). An incremental global route in this session
+# (the touched pins joined to their nets again between -start_incremental
+# and -end_incremental) left
+# 1,052 nets of two or more pins without any global route, the new nets of
+# the repair among them (run 022's first route step, which then stopped at
+# FLW-0203 after its detailed route), since the repair steps made them in
+# sessions of their own. The placement is the routed database's but for
+# the repaired cells, so most global routes come out as they were.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/7_eco.congestion.rpt
+
+# Every net of two or more pins needs global routes that reach each of its
+# pins before the detailed route, which leaves a net without them unrouted.
+set unguided [uncovered_nets]
+if {[dict size $unguided]} {
+  utl::error FLW 217 "[dict size $unguided] nets have a pin outside their global routes, first [lrange [dict keys $unguided] 0 9]"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed routing of every net
+# ---------------------------------------------------------------------------
 
 # A pin that the router still finds no access point for (DRT-1231) names
 # its net, whose wire is destroyed too before the router runs again. The
