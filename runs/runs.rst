@@ -271,3 +271,14 @@ check (run 020).
      - 0 (detailed route)
      - .
      - ``021-top-routed-stepped-eco.rst``
+   * - 022
+     - top
+     - bb4a3f5
+     - ECO of run 021's routed top: repair steps to a 10 ps hold margin in every mode (1,008 hold buffers, 7.81% of cell area), then every wire destroyed and a whole route; the first route step lost 1,052 nets' global routes (FLW-0203 after 2 h); the second, with a whole global route, is described in the record
+     - +11.2 (routed, flow, before the route step)
+     - 0
+     - +10.0 (repair steps, on run 021's wires)
+     - 0 (ECO global route)
+     - see record
+     - .
+     - ``022-top-eco-whole-route.rst``

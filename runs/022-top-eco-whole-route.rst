@@ -1,0 +1,116 @@
+===========================================================
+Run 022: Top ECO With a Whole Route From Kept Global Routes
+===========================================================
+
+1 Changes
+=========
+
+Run 021's routed top (``build/top_b``, flow content of commit 11da198 up to the routed
+database) taken through the ECO stage as commits 7529bc4, 4a844ba, e9aec4c and bb4a3f5
+changed it:
+
+- The route step destroys every wire, clock wires included, after the global routes of
+  the touched nets, and routes every net from its global route. Every route that kept
+  the untouched wires (runs 012, 018 and 021) stopped at DRT-1231 on a pin of a net that
+  kept its wire; the router's first iteration covered the whole die in either case
+  (run 021: 37 minutes), so keeping wires saved no time.
+- The route step routes the whole design globally again (every wire destroyed first,
+  timing loaded as in the global route stage), and stops before the detailed route if
+  any pin lies outside its net's global routes: none on the routed database, 1,402 on
+  the repaired one before the global route, none after it.
+- Each repair step repairs wherever its worst slack is below its margin, not only at a
+  miss, and hold is repaired to 10 ps (the settings' 5 ps and 5 ps for the whole route
+  again, which ``signoff help closing`` reports moves slack by up to 7 ps).
+
+Four threads for the repair steps, twelve for the route step.
+
+2 Repair Steps
+==============
+
+.. code-block:: text
+
+   [INFO FLW-0200] func before repair: setup 11.2 ps, hold -7.8 ps
+   [INFO FLW-0212] routed top: 22 slew and capacitance misses
+   [INFO RSZ-0039] Resized 50 instances.
+   [INFO RSZ-0038] Inserted 44 buffers in 80 nets.
+   [INFO RSZ-0046] Found 971 endpoints with hold violations.
+   [INFO FLW-0201] func after repair: setup 11.2 ps, hold 10.0 ps, 968 hold buffers added
+   [INFO FLW-0201] capture_slow after repair: setup 44.9 ps, hold 26.3 ps, 0 hold buffers added
+   [INFO FLW-0201] shift_slow after repair: setup 44.9 ps, hold 33.0 ps, 0 hold buffers added
+   [INFO FLW-0200] capture_fast before repair: setup 564.9 ps, hold 4.4 ps
+   [INFO FLW-0201] capture_fast after repair: setup 564.9 ps, hold 10.0 ps, 4 hold buffers added
+   [INFO FLW-0200] shift_fast before repair: setup 564.9 ps, hold 6.9 ps
+   [INFO FLW-0201] shift_fast after repair: setup 564.9 ps, hold 10.0 ps, 36 hold buffers added
+   [INFO FLW-0202] 1102 cells changed, 0 removed; 2121 nets of theirs, 1402 with a pin
+                   outside their global routes and 0 at routing markers get new global routes
+   [INFO FLW-0213] wires of 36550 nets destroyed; each is routed again from its global route
+
+Hold buffers after the repair steps: 5,034, 7.81% of the top's cell area
+(``scripts/hold_buffers.tcl`` on ``7_eco.shift_fast.odb``; 6.35% on the routed
+database), under the 8% cap with 0.19 points to spare. A margin of 5 ps had added 184
+in func (run 021).
+
+Slew before the repair (run 021's trial final, read in a scratch session): the 22 pins
+over 0.32 ns are INVx2 cells at the QN of the crossbar destination 0 and 4 output skid
+registers (``u_crossbar.u_dest_0.u_out_skid.main_data[65]_reg`` and others), each
+driving one slice input (``u_slice_0/xbr_flit[65]``, ``u_slice_4/xbr_flit[0]``) with
+no buffer on the net; the registers sit at x = 233 to 264 um on the spine, and the
+net's half perimeter to the slice's origin is 229 to 347 um. The cause is the placement
+of those destinations' output skids away from column 0 (the top's logic has no column
+regions, run 020) and a weak driver on the long net; the func step's slew repair buffers
+them.
+
+3 First Route Step: Incremental Global Route
+============================================
+
+The first route step (commit 4a844ba) joined the touched nets' pins again inside
+``global_route -start_incremental`` and ``-end_incremental``, destroyed every wire, and
+ran the detailed route (twelve threads):
+
+.. code-block:: text
+
+   [INFO FLW-0213] wires of 36550 nets destroyed; each is routed again from its global route
+   [INFO DRT-0199]   Number of violations = 10013.    iteration 0
+   [INFO DRT-0199]   Number of violations = 1353.     iteration 1
+   [INFO DRT-0199]   Number of violations = 888.      iteration 2
+   [INFO DRT-0199]   Number of violations = 39.       iteration 3
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 18:54:51, elapsed time = 02:06:40, peak = 18440.22 (MB)
+   [ERROR FLW-0203] nets are left unrouted after the ECO
+
+No DRT-1231 this time: with no wire kept, the router found every pin it routed. But
+the step did not write its database before the error, so the two hours' route is lost.
+Read again in a scratch session (the same step up to the detailed route): after the
+incremental global route, 1,052 nets of two or more pins had no global route at all
+(``net15118`` and on, the nets that the repair steps made), so the detailed router
+passed over them. The incremental global router in a fresh session does not take up
+nets made in earlier sessions. A whole global route in that session, with the wires
+still there, routed only those 1,052 nets (``GRT-0014 Routed nets: 1052``): the global
+router passes over a net that has a wire.
+
+Commits e9aec4c and bb4a3f5 destroy every wire first, route the whole design globally,
+and check that every pin lies inside its net's global routes before the detailed route;
+the step also writes its database before FLW-0203 now. Tried on the repaired database
+in a scratch folder:
+
+.. code-block:: text
+
+   [INFO FLW-0213] wires of 37619 nets destroyed; each is routed again from its global route
+   [INFO GRT-0014] Routed nets: 38671
+   Total          5341006        839822           15.72%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 547699 um
+   (no pin outside its net's global routes)
+
+4 Second Route Step: Whole Global Route
+=======================================
+
+The ECO stage ran again with commit bb4a3f5 (the repair steps gave the same figures as
+in section 2). The route step destroyed every wire, routed the whole design globally
+and then in detail, twelve threads:
+
+.. code-block:: text
+
+   [INFO FLW-0213] wires of 37619 nets destroyed; each is routed again from its global route
+   Total          5341006        839822           15.72%             0 /  0 /  0
+   [INFO GRT-0014] Routed nets: 38671
+   [INFO DRT-0199]   Number of violations = 10744.    iteration 0, about 26 min

@@ -49,8 +49,19 @@ slew limit. The stepped ECO repairs both on the extracted wires in the flow (fun
 +5.0 ps, 191 hold buffers, 22 slew and capacitance misses). Its route step stopped at
 DRT-1231 in its third iteration, on a scan enable pin with nothing changed near it; the
 retry that routes that pin's net again never ran in the first attempt (commit cd2f783
-mends it), and the second attempt stopped on the same pin at the same point. The
-routed, repaired top is therefore not yet built, and no sign-off run judges it.
+mends it), and the second attempt stopped on the same pin at the same point.
+
+Run 022 ([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst)) takes
+that routed top through an ECO stage that no longer keeps any wire: the repair steps
+repair below a 10 ps hold margin in every mode (1,008 hold buffers; 7.81% of the cell
+area against the 8% cap), then every wire is destroyed and the whole design is routed
+globally and in detail again. Its first route step used an incremental global route,
+which in a fresh session left the 1,052 nets that the repair made without any global
+route; the detailed route then ended without DRT-1231 but with those nets unrouted
+(FLW-0203), and its database was not written. The step now routes the whole design
+globally (every pin covered, no overflow) and writes its database before any such
+error. The second route step had not ended at this commit: no final database of run 022
+exists yet, and no sign-off run judges it.
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -136,16 +147,18 @@ every mode from run 017 (setup at least +38.2 ps, hold at least +7.1 ps) and the
 from run 021's trial final (in runs/021).
 
 Open, from run 021 (its routed top before the ECO) unless named:
-- The routed, repaired top. The ECO's route step of run 021 stopped at DRT-1231 on a
-  scan enable pin in its third iteration, twice: the retry of commit cd2f783 runs, but
-  the same pin, with nothing changed near it, stopped the second attempt too, so the
-  kept wire is not the cause (runs/021, 4.1). No final database of run 021 exists, so
-  the top's whole sign-off run, its record row and review row R3 stay open, with run
-  018's run (SIGNOFF FAIL) the last whole one.
+- The routed, repaired top's whole sign-off run. Run 021's ECO route, which kept the
+  untouched wires, stopped at DRT-1231 twice (runs/021, 4.1); run 022's ECO routes every
+  net again instead (runs/022). Its second route step had not ended at this
+  commit, so no final database of it exists. The top's whole sign-off run, its record row
+  and review row R3 stay open, with run 018's run (SIGNOFF FAIL) the last whole one.
 - Top hold before the ECO: -1.0 to -8.5 ps on 2 to 34 endpoints (func at every corner,
-  shift and capture at FF); the ECO's repair steps reach +5.0 ps in the flow.
+  shift and capture at FF); run 022's repair steps reach +10.0 ps in every mode in the
+  flow, on run 021's wires.
 - Top slew on 22 pins (0.369 ns against 0.32 ns), repaired by the ECO's func step in the
-  flow; the cause of the 22 is not yet read.
+  flow. Their cause is read (runs/022, 2): INVx2 cells at crossbar destination 0 and 4
+  output skid registers drive slice 0 and 4 inputs 229 to 347 um away with no buffer,
+  since those skids are placed on the spine away from column 0.
 - The core skew through the hierarchy: 119.5 ps at SS after routing (100.4 ps at the
   tree stage) against 100 ps; the shift phases pass (at most 82.6 ps). Sign-off's port
   skew reads the same spread: 3 of 169 clk_core port registers away from the mean arrival
