@@ -114,3 +114,59 @@ and then in detail, twelve threads:
    Total          5341006        839822           15.72%             0 /  0 /  0
    [INFO GRT-0014] Routed nets: 38671
    [INFO DRT-0199]   Number of violations = 10744.    iteration 0, about 26 min
+   [INFO DRT-0199]   Number of violations = 1402.     iteration 1
+   [INFO DRT-0199]   Number of violations = 927.      iteration 2
+   [INFO DRT-0199]   Number of violations = 59.       iteration 3
+   [INFO DRT-0199]   Number of violations = 1.        iterations 4 and 5
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:13:00, elapsed time = 02:16:53, peak = 19711.60 (MB)
+   [INFO FLW-0208] after the ECO: no routing markers
+   elapsed_s 8536
+
+No DRT-1231, and no net left unrouted: the ECO stage now ends with a routed database.
+
+5 Final Database, Flow Timing
+=============================
+
+``make top-final top-reports top-gds TOP_BUILD=build/top_b`` (``8_final.tcl``
+extracts the routed wires; ``8_report.tcl`` times each mode and corner in a session of
+its own, as sign-off reads them). From ``8_final.<mode>_<corner>.metrics``:
+
+.. code-block:: text
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS   (ps)
+   func     SS        -24.6      -62.1      +1.7      0.0
+   func     FF       +250.8        0.0      -6.3     -7.3
+   shift    SS         +6.4        0.0     +33.5      0.0
+   shift    FF       +537.5        0.0      -5.2   -291.4
+   capture  SS         +6.4        0.0      +1.7      0.0
+   capture  FF       +537.5        0.0      -6.3     -6.3
+
+Routing the whole design again moved the repaired slack far more than the 7 ps that the
+margin allowed for: func setup went from +11.2 to -24.6 ps and hold at FF from +10.0 to
+-6.3 ps. The paths, from ``8_final.<mode>_<corner>.timing.rpt``:
+
+- func SS setup -24.6 ps: ``core_valid[14]`` (470 ps input budget) through two hold
+  buffers (``hold16134``, ``hold12548``, HB2xp67, 125 ps together) into
+  ``u_slice_3/core_valid[2]``. The func repair step put them on an input path with
+  little setup to spare, and it timed each new buffer's net by its pins' load alone,
+  since that net had no extracted wire yet.
+- func FF hold -6.3 ps: the scan path from
+  ``u_crossbar.u_source_1.u_midpoint_skid.main_data[74]_reg/QN`` to ``skid_data[50]_reg/SI``
+  in the same skid, whose capture clock arrives 52 ps after its launch clock (the two
+  clock gates of one skid, as in run 018's worst hold path).
+- shift and capture FF hold -5.2 and -6.3 ps: test-clock input paths from
+  ``core_data[4065]`` and ``core_data[3985]`` into ``u_slice_7``; shift misses on many
+  endpoints (TNS -291.4 ps).
+- Slew: 15 pins over 0.32 ns at SS (worst ``_25950_/Y`` 0.365 ns), INVx2 drivers of the
+  same destination-skid-to-slice nets (section 2): the buffers that the func step added
+  on the extracted wires did not keep those nets under the limit once they were routed
+  again.
+
+The rerouted clock wires change the insertion of every branch, so a repair on one set of
+wires does not carry over to a whole route. The repair needs the route that follows it to
+keep the clock wires (which runs 012, 018 and 021 could not finish, DRT-1231), or a second
+repair round on the new wires with only a small incremental route after it.
+
+This final database has not been judged by ``signoff``: a whole top run takes about 90
+minutes and did not fit before this record was written.

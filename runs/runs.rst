@@ -274,11 +274,11 @@ check (run 020).
    * - 022
      - top
      - bb4a3f5
-     - ECO of run 021's routed top: repair steps to a 10 ps hold margin in every mode (1,008 hold buffers, 7.81% of cell area), then every wire destroyed and a whole route; the first route step lost 1,052 nets' global routes (FLW-0203 after 2 h); the second, with a whole global route, is described in the record
-     - +11.2 (routed, flow, before the route step)
-     - 0
-     - +10.0 (repair steps, on run 021's wires)
+     - ECO of run 021's routed top: repair steps to a 10 ps hold margin in every mode (1,008 hold buffers, 7.81% of cell area), then every wire destroyed and a whole route (0 markers, 142 min); the first route step lost 1,052 nets' global routes (FLW-0203 after 2 h); final database timed in the flow, not by sign-off
+     - -24.6 (final, flow; +11.2 before the route step)
+     - -62.1
+     - -6.3 (final, flow, FF; +10.0 before the route step)
      - 0 (ECO global route)
-     - see record
+     - 0 (ECO route)
      - .
      - ``022-top-eco-whole-route.rst``

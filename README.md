@@ -60,8 +60,13 @@ which in a fresh session left the 1,052 nets that the repair made without any gl
 route; the detailed route then ended without DRT-1231 but with those nets unrouted
 (FLW-0203), and its database was not written. The step now routes the whole design
 globally (every pin covered, no overflow) and writes its database before any such
-error. The second route step had not ended at this commit: no final database of run 022
-exists yet, and no sign-off run judges it.
+error. The second route step routed the whole top to 0 markers in 142 minutes, so the
+ECO stage now ends with a routed database, and its final database, netlist, SPEF and
+GDS are built. But routing every wire again moved the repaired slack much further than
+the margin allowed for: in the flow's timing of the final database, func setup is -24.6
+ps at SS (an input path through two of the new hold buffers) and hold -5.2 to -6.3 ps
+at FF in every mode, with 15 pins over the slew limit. No sign-off run judges run 022's
+final database yet.
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -84,10 +89,10 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | +68.5 ps | run 018, 48089f3 |
-| Setup and hold, top, every mode and corner | met | run 021 routed, before its ECO: setup met everywhere; hold func -6.1 ps (SS, 2 endpoints), -3.1 ps (TT, 12), -8.5 ps (FF, 34), shift and capture -1.0 ps (FF, 3); the ECO's repair reaches +5.0 ps in the flow, its route not finished (open). Run 018: hold -21.0 ps, setup -12.5 ps in shift and capture | run 021, 11da198 (trial final, sign-off `--only timing,logic`); run 018 |
-| Routing, top | 0 markers | run 021: 0 markers after detailed route (flow); ECO route not finished. Run 018: 0 markers, sign-off routing and lvs pass | run 021, 11da198, flow; run 018, 48089f3 + ECO 8229c16 |
-| Slew, top | Liberty's 0.32 ns | run 021 before its ECO: 22 pins over at SS, worst 0.369 ns (the ECO's func step repairs 22 misses, not yet routed; open). Run 018: 4 pins, 0.357 ns | run 021, sign-off electrical (trial); run 018 |
-| Hold buffers, top | under 8% of cell area | 5.89% on the final database (run 014: 5.92%) | run 018, `make own-checks` |
+| Setup and hold, top, every mode and corner | met | run 022 final after its ECO (flow's timing, not sign-off): func setup -24.6 ps (SS), hold -6.3 ps func and capture, -5.2 ps shift (FF; open). Run 021 routed, before its ECO: setup met everywhere; hold func -6.1 ps (SS, 2 endpoints), -3.1 ps (TT, 12), -8.5 ps (FF, 34), shift and capture -1.0 ps (FF, 3); the ECO's repair reaches +5.0 ps in the flow, its route not finished (open). Run 018: hold -21.0 ps, setup -12.5 ps in shift and capture | run 022, bb4a3f5, `8_report.tcl`; run 021, 11da198 (trial final, sign-off `--only timing,logic`); run 018 |
+| Routing, top | 0 markers | run 022: 0 markers after the ECO's whole route (flow); run 021: 0 markers after detailed route. Run 018: 0 markers, sign-off routing and lvs pass | run 022, bb4a3f5, flow; run 021, 11da198, flow; run 018, 48089f3 + ECO 8229c16 |
+| Slew, top | Liberty's 0.32 ns | run 022 final (flow): 15 pins over at SS, worst 0.365 ns (open). Run 021 before its ECO: 22 pins over at SS, worst 0.369 ns (the ECO's func step repairs 22 misses, which did not hold after the whole route). Run 018: 4 pins, 0.357 ns | run 022, bb4a3f5, `8_report.tcl`; run 021, sign-off electrical (trial); run 018 |
+| Hold buffers, top | under 8% of cell area | 7.81% on run 022's final database (run 018: 5.89%) | run 022, bb4a3f5, `make check-hold-buffers` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | run 021 routed (before its ECO): core 119.5 ps at SS and 73.1 ps at FF (open); shift phases at most 82.6 ps (run 018: core 154.7 ps, phase 3 128.1 ps); run 020's tree stage read 100.4 ps at SS | run 021, 11da198, `make check-clock-skew` on the trial final |
 | SLVT share, top | at most 28% | 0.07% | run 018, `make own-checks` |
 | IR drop and power, top | 1.8% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW) | run 018, `signoff/ir` |
@@ -149,12 +154,15 @@ from run 021's trial final (in runs/021).
 Open, from run 021 (its routed top before the ECO) unless named:
 - The routed, repaired top's whole sign-off run. Run 021's ECO route, which kept the
   untouched wires, stopped at DRT-1231 twice (runs/021, 4.1); run 022's ECO routes every
-  net again instead (runs/022). Its second route step had not ended at this
-  commit, so no final database of it exists. The top's whole sign-off run, its record row
+  net again instead (runs/022), to 0 markers. Its final database misses in the flow:
+  func setup -24.6 ps at SS, hold -6.3 ps (func, capture) and -5.2 ps (shift) at FF, 15
+  slew pins (runs/022, 5). A whole route after the repair loses the repair: the next
+  step is a second repair round on the new wires followed by a route that keeps them.
+  No sign-off run judges that database. The top's whole sign-off run, its record row
   and review row R3 stay open, with run 018's run (SIGNOFF FAIL) the last whole one.
 - Top hold before the ECO: -1.0 to -8.5 ps on 2 to 34 endpoints (func at every corner,
   shift and capture at FF); run 022's repair steps reach +10.0 ps in every mode in the
-  flow, on run 021's wires.
+  flow on run 021's wires, but -5.2 to -6.3 ps at FF after its whole route.
 - Top slew on 22 pins (0.369 ns against 0.32 ns), repaired by the ECO's func step in the
   flow. Their cause is read (runs/022, 2): INVx2 cells at crossbar destination 0 and 4
   output skid registers drive slice 0 and 4 inputs 229 to 347 um away with no buffer,
