@@ -170,3 +170,12 @@ repair round on the new wires with only a small incremental route after it.
 
 This final database has not been judged by ``signoff``: a whole top run takes about 90
 minutes and did not fit before this record was written.
+
+6 Layout
+========
+
+.. image:: ../doc/images/sternway_rdu_run022.png
+   :alt: run 022's final top after the ECO's whole route
+
+Drawn by the flow's ``layout_image.py`` from ``8_final.def`` (``make top-image``) and
+reduced as ``make doc-images`` reduces the README's picture.
