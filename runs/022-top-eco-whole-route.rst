@@ -179,3 +179,18 @@ minutes and did not fit before this record was written.
 
 Drawn by the flow's ``layout_image.py`` from ``8_final.def`` (``make top-image``) and
 reduced as ``make doc-images`` reduces the README's picture.
+
+7 Own Checks on the Final Database
+==================================
+
+.. code-block:: text
+
+   make check-hold-buffers   top 7.81% of cell area (5,034 hold buffers), PASS under 8%
+   make check-vt-share       top SLVT 0.01%, PASS
+   make check-clock-skew     func SS core 111.1 ps (675.9 to 787.0 ps, latest
+                             u_crossbar.u_dest_0.turn[1]_reg), FF 67.5 ps; shift phases
+                             at most 83.3 ps (phase 0, SS): FAIL on the core at SS
+
+``make check-flat-timing`` was started on the same views and had not ended when this
+record was written; the scan shift simulation and sign-off's IR variants were not run
+on this database.

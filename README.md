@@ -93,7 +93,7 @@ are recorded in [runs/](runs/runs.rst).
 | Routing, top | 0 markers | run 022: 0 markers after the ECO's whole route (flow); run 021: 0 markers after detailed route. Run 018: 0 markers, sign-off routing and lvs pass | run 022, bb4a3f5, flow; run 021, 11da198, flow; run 018, 48089f3 + ECO 8229c16 |
 | Slew, top | Liberty's 0.32 ns | run 022 final (flow): 15 pins over at SS, worst 0.365 ns (open). Run 021 before its ECO: 22 pins over at SS, worst 0.369 ns (the ECO's func step repairs 22 misses, which did not hold after the whole route). Run 018: 4 pins, 0.357 ns | run 022, bb4a3f5, `8_report.tcl`; run 021, sign-off electrical (trial); run 018 |
 | Hold buffers, top | under 8% of cell area | 7.81% on run 022's final database (run 018: 5.89%) | run 022, bb4a3f5, `make check-hold-buffers` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | run 021 routed (before its ECO): core 119.5 ps at SS and 73.1 ps at FF (open); shift phases at most 82.6 ps (run 018: core 154.7 ps, phase 3 128.1 ps); run 020's tree stage read 100.4 ps at SS | run 021, 11da198, `make check-clock-skew` on the trial final |
+| Skew through the hierarchy | 100 ps, core and each shift phase | run 022 final: core 111.1 ps at SS and 67.5 ps at FF (open), shift phases at most 83.3 ps. Run 021 routed (before its ECO): core 119.5 ps at SS and 73.1 ps at FF (open); shift phases at most 82.6 ps (run 018: core 154.7 ps, phase 3 128.1 ps); run 020's tree stage read 100.4 ps at SS | run 022, bb4a3f5, `make check-clock-skew`; run 021, 11da198, on the trial final |
 | SLVT share, top | at most 28% | 0.01% on run 022's final database (run 018: 0.07%) | run 022, bb4a3f5, `make check-vt-share` |
 | IR drop and power, top | 1.8% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW) | run 018, `signoff/ir` |
 | DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 018, sign-off drc |
