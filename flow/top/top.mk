@@ -41,7 +41,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-test-hold top-groute top-route top-eco top-final top-reports top-gds top-image top-early top-clean
+        top-test-hold top-groute top-route top-eco top-eco2 top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -246,11 +246,40 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
 
 top-eco: $(TOP_BUILD)/7_eco.odb
 
+# Second ECO round on the first one's wires (7_eco2.tcl): its parasitics,
+# a clock step, a recovery of hold buffers that no mode needs, the same
+# repair steps, and a route that keeps every untouched net's
+# global routes.
+TOP_ECO2_STEPS := extract clock recover_func recover_capture_fast recover_shift_fast recover \
+  $(TOP_ECO_REPAIR_STEPS)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/7_eco2.hash, \
+  $(TOP_BUILD)/7_eco.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+  flow/top/7_eco2.tcl flow/top/eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) \
+  $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco2.hash
+	@mkdir -p $(TOP_LOGS)
+	@for step in $(TOP_ECO2_STEPS); do \
+	  log=$(TOP_LOGS)/7_eco2_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_eco2.tcl  > $$log"; \
+	  start=$$(date +%s); \
+	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_eco2.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
+	done
+	$(call run_logged,$(TOP_LOGS)/7_eco2_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_eco2.tcl)
+
+top-eco2: $(TOP_BUILD)/7_eco2.odb
+
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_eco.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_eco2.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
