@@ -194,3 +194,48 @@ reduced as ``make doc-images`` reduces the README's picture.
 ``make check-flat-timing`` was started on the same views and had not ended when this
 record was written; the scan shift simulation and sign-off's IR variants were not run
 on this database.
+
+8 Whole Sign-off Run
+====================
+
+``signoff run signoff/sternway_rdu.toml --record`` on this final database
+(``build/top`` linked to ``build/top_b``; sign-off 1.6d, 99 minutes, beside run 023's
+ECO steps and route). It wrote the top's 19 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS   lock, size, design, structure, bench, coverage, gatesim, placement, crossings,
+          mutants, parasitics, corners, grid, power, lvs, macros, exceptions,
+          constrained, sdc, ir, levels, goals
+   OPEN   equiv        5 of 6   32 slice scan_in pins ('tool:' row, as in run 018)
+   OPEN   rtl          4 of 6   the same 32 pins; 24 destination-skid registers undecided
+   OPEN   electrical  16 of 19  slew/func, shift, capture at SS: 15 pins over; worst
+                                _25950_/Y 0.3652 ns, _28813_/Y 0.3579 ns (at most 0.32)
+   OPEN   slack       38 of 45  setup/func/SS -24.6 ps (core_valid[14] to u_slice_3/core_valid[2],
+                                4 of 16,466 endpoints); hold -4.2 ps at TT and -6.3 ps at FF in
+                                every mode (u_crossbar.u_source_1.u_midpoint_skid main_data[74]
+                                to skid_data[50]/SI, 1 to 2 endpoints)
+   OPEN   clocks      23 of 24  port_skew/func/SS/clk_core: u_drain.u_l2_skid.main_valid_reg/CLK
+                                at 0.6822 ns against a mean of 0.7483 ns (66.1 ps, at most
+                                58.8 ps), 3 of 169 port registers
+   FAIL   drc          3 of 4   rule/M4.S.1, 2 markers at (299.80, 106.94) and (299.80, 106.93)
+                                (272 of the die's 1,357 windows drawn)
+   FAIL   routing      5 of 7   Lef58EolKeepOut/M4 and Metal_Spacing/M4: VSS and net10259 at
+                                (299.796, 106.938) um
+   N/A    record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sternway_rdu (not signed off): 22 passed; failed: routing, drc;
+                open: equiv, rtl, slack, clocks, electrical
+
+Slack, electrical and the port skew read the same misses as the flow's timing of
+section 5 (the setup miss, the 15 slew pins) and as the skew check of section 7 (the
+port register sits on column 3's early register tree, runs/023 section 3). Hold reads
+-6.3 ps at FF in every mode at sign-off, where the flow read -5.2 ps in shift.
+
+The drc and routing failures are one defect. In ``8_final.def``, net ``net10259`` has
+two M4 patches (``RECT ( 20 -12 53 12 )`` and ``( 53 -12 87 12 )`` at
+(299.709, 106.956) um), whose lower edge at y = 106.944 um ends at x = 299.796 um. The
+marker's other edge, at y = 106.932 um, lies on VSS, which the routing check names with
+``net10259``: the grid via ``VIA45_1_2_58_58`` at (299.847, 106.920) um is VSS's only
+shape there in the DEF. The gap is 12 nm against a 24 nm minimum. The ECO's detailed route reported no
+marker there; the routing check's own pass finds it. Run 018's final database passed
+both checks.

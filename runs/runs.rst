@@ -274,7 +274,7 @@ check (run 020).
    * - 022
      - top
      - bb4a3f5
-     - ECO of run 021's routed top: repair steps to a 10 ps hold margin in every mode (1,008 hold buffers, 7.81% of cell area), then every wire destroyed and a whole route (0 markers, 142 min); the first route step lost 1,052 nets' global routes (FLW-0203 after 2 h); final database timed in the flow, not by sign-off
+     - ECO of run 021's routed top: repair steps to a 10 ps hold margin in every mode (1,008 hold buffers, 7.81% of cell area), then every wire destroyed and a whole route (0 markers, 142 min); the first route step lost 1,052 nets' global routes (FLW-0203 after 2 h); whole sign-off run recorded: SIGNOFF FAIL (routing and drc fail on one M4 spacing defect; slack, electrical, clocks, equiv, rtl open)
      - -24.6 (final, flow; +11.2 before the route step)
      - -62.1
      - -6.3 (final, flow, FF; +10.0 before the route step)

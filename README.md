@@ -22,15 +22,17 @@ The design is **not signed off**. The slice is: its whole `signoff` run on run 0
 with 28 checks passed and none failed, and is recorded in `runs/signoff.csv`. Its four IR
 variants pass the slice's 0.6% share (worst 0.406%, func FF).
 
-The routed top of record is still run 018 (flow of commit 48089f3, ECO of 8229c16, on
-run 017's slice), built to GDS with 0 router markers. Its whole `signoff run
-signoff/sternway_rdu.toml` is **SIGNOFF FAIL**: record has no row for the top in
-`runs/signoff.csv`, and slack, electrical, clocks, equiv, rtl and levels are open. Slack
-misses hold by up to 21.0 ps on 5 to 7 scan paths in every mode and setup by 12.5 ps on
-one endpoint in shift and capture. Its IR variants, with each slice's power from its own
-runs, pass the top's 1.8% share (worst 1.00%, func SS). Levels and the slices' power
-were explained after that run, and pass alone
-([runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)).
+The routed top of record is run 022's final database (flow of commit bb4a3f5 on run
+021's routed top, on run 017's slice). Its whole `signoff run signoff/sternway_rdu.toml
+--record` (sign-off 1.6d, run at commit 7ef83a6, recorded in `runs/signoff.csv`) is **SIGNOFF FAIL**: routing and drc fail on one M4 spacing defect (a router patch
+of `net10259` 12 nm from a VSS grid via), and slack, electrical, clocks, equiv and rtl
+are open (func setup -24.6 ps at SS, hold -6.3 ps at FF, 15 slew pins, port skew 66.1 ps
+against 58.8 ps); 22 checks pass, levels, lvs, ir and power among them
+([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst), section 8). Run
+018 was the last top before it judged by a whole run (SIGNOFF FAIL;
+[runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); its IR variants, with
+each slice's power from its own runs, pass the top's 1.8% share (worst 1.00%, func SS),
+and no IR variant has been run on run 022.
 
 Run 020 ([runs/020-top-column-segments.rst](runs/020-top-column-segments.rst)) took the
 top through global route on the flow of commit 7d0b488. Keeping each column's clock
@@ -65,8 +67,8 @@ ECO stage now ends with a routed database, and its final database, netlist, SPEF
 GDS are built. But routing every wire again moved the repaired slack much further than
 the margin allowed for: in the flow's timing of the final database, func setup is -24.6
 ps at SS (an input path through two of the new hold buffers) and hold -5.2 to -6.3 ps
-at FF in every mode, with 15 pins over the slew limit. No sign-off run judges run 022's
-final database yet.
+at FF in every mode, with 15 pins over the slew limit; its recorded sign-off run reads
+the same misses (above).
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -101,7 +103,7 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,725 to 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 018, `make own-checks` |
 | Flat timing through the hierarchy | met | run 021 before its ECO: func SS setup -7.5 ps (an input budget counted from a slice clocked late); hold -6.1 ps SS, -9.1 ps FF, -7.7 ps FF in shift and capture (repaired by the ECO in the flow); shift and capture SS setup -221.5 ps into column 2 on the reset path through a slice's reset-forced outputs (run 018: -163.7 ps; open) | run 021, 11da198, `make check-flat-timing` on the trial final |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: no whole run on run 021 (its ECO'd final is not built); its trial final before the ECO, `--only timing,logic`: SIGNOFF PARTIAL, open on equiv, rtl, slack, clocks, electrical; the last whole top run is run 018's SIGNOFF FAIL | run 017, 21f4999; run 021 (trial); run 018 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 022's final database, recorded, SIGNOFF FAIL (fail routing, drc; open equiv, rtl, slack, clocks, electrical; 22 pass) | run 017, 21f4999; run 022, whole run at 7ef83a6 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -158,8 +160,9 @@ Open, from run 021 (its routed top before the ECO) unless named:
   func setup -24.6 ps at SS, hold -6.3 ps (func, capture) and -5.2 ps (shift) at FF, 15
   slew pins (runs/022, 5). A whole route after the repair loses the repair: the next
   step is a second repair round on the new wires followed by a route that keeps them.
-  No sign-off run judges that database. The top's whole sign-off run, its record row
-  and review row R3 stay open, with run 018's run (SIGNOFF FAIL) the last whole one.
+  Its recorded whole sign-off run (runs/022, 8) reads the same misses and also fails
+  routing and drc on one M4 spacing defect (a router patch of `net10259` 12 nm from a
+  VSS grid via at (299.80, 106.94) um). Review row R3 stays open.
 - Top hold before the ECO: -1.0 to -8.5 ps on 2 to 34 endpoints (func at every corner,
   shift and capture at FF); run 022's repair steps reach +10.0 ps in every mode in the
   flow on run 021's wires, but -5.2 to -6.3 ps at FF after its whole route.
