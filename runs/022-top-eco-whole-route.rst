@@ -191,9 +191,25 @@ reduced as ``make doc-images`` reduces the README's picture.
                              u_crossbar.u_dest_0.turn[1]_reg), FF 67.5 ps; shift phases
                              at most 83.3 ps (phase 0, SS): FAIL on the core at SS
 
-``make check-flat-timing`` was started on the same views and had not ended when this
-record was written; the scan shift simulation and sign-off's IR variants were not run
-on this database.
+``make check-flat-timing`` on the same views (the top's final netlist and SPEF with the
+eight slices' netlists and SPEF; it ended after the record's first version was written):
+
+.. code-block:: text
+
+   mode     corner  setup_ps   hold_ps  worst setup and hold endpoints
+   func     SS         -62.0       1.7  u_slice_3/u_input.port_count[32]_reg/D  u_crossbar.u_source_1.u_midpoint_skid.skid_data[50]_reg/SI
+   func     FF         251.7      -7.9  u_drain.u_l2_skid.u_skid_gate.u_icg/ENA  u_slice_2/u_input.gen_port[2].u_skid.skid_data[118]_reg/D
+   shift    SS        -273.6       1.7  u_slice_2/u_drain.reserved[2]_reg/D  u_crossbar.u_source_1.u_midpoint_skid.skid_data[50]_reg/SI
+   shift    FF         457.2      -6.9  u_drain.u_merge_2.u_out_skid.main_data[119]_reg/D  u_slice_7/u_input.gen_port[2].u_skid.skid_data[24]_reg/D
+   capture  SS        -273.6       1.7  u_slice_2/u_drain.reserved[2]_reg/D  u_crossbar.u_source_1.u_midpoint_skid.skid_data[50]_reg/SI
+   capture  FF         457.2      -6.9  u_drain.u_merge_2.u_out_skid.main_data[119]_reg/D  u_slice_7/u_input.gen_port[2].u_skid.skid_data[24]_reg/D
+   flat_timing: FAIL (every mode)
+
+The func setup miss is an input budget counted from a register clock pin into slice 3
+(the core skew, as in runs 018 and 021), and the shift and capture setup miss the reset
+path through a slice's reset-forced outputs into column 2 (run 021: -221.5 ps), which the
+slice's view does not carry. The scan shift simulation and sign-off's IR variants were
+not run on this database.
 
 8 Whole Sign-off Run
 ====================
