@@ -279,6 +279,17 @@ check (run 020).
      - -62.1
      - -6.3 (final, flow, FF; +10.0 before the route step)
      - 0 (ECO global route)
-     - 0 (ECO route)
+     - 0 (ECO route); sign-off routing and drc fail on one M4 spacing defect
      - .
      - ``022-top-eco-whole-route.rst``
+   * - 023
+     - top
+     - b93825b
+     - second ECO on run 022's wires: clock step at column 3's register tree (core skew 111.1 to 81.7 ps at SS), 199 hold buffers taken out and 173 added (7.76%), route from the kept global routes (0 markers, 141 min); hold met in every mode at sign-off, func setup misses on 6 input endpoints
+     - -37.7 (sign-off, func SS, 6 input endpoints)
+     - -145.3
+     - +1.4 (flow, FF; sign-off hold met everywhere)
+     - 0 (ECO global route)
+     - 0 (ECO route; sign-off routing passes)
+     - .
+     - ``023-top-second-eco.rst``

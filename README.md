@@ -8,7 +8,7 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top (run 018): eight slices in two rows with the north row
+The picture shows the routed top (run 023's final database): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. It holds the slice of run
 017, shown below with the notch at the south-east corner and the four banks north of it.
@@ -22,53 +22,33 @@ The design is **not signed off**. The slice is: its whole `signoff` run on run 0
 with 28 checks passed and none failed, and is recorded in `runs/signoff.csv`. Its four IR
 variants pass the slice's 0.6% share (worst 0.406%, func FF).
 
-The routed top of record is run 022's final database (flow of commit bb4a3f5 on run
-021's routed top, on run 017's slice). Its whole `signoff run signoff/sternway_rdu.toml
---record` (sign-off 1.6d, run at commit 7ef83a6, recorded in `runs/signoff.csv`) is **SIGNOFF FAIL**: routing and drc fail on one M4 spacing defect (a router patch
-of `net10259` 12 nm from a VSS grid via), and slack, electrical, clocks, equiv and rtl
-are open (func setup -24.6 ps at SS, hold -6.3 ps at FF, 15 slew pins, port skew 66.1 ps
-against 58.8 ps); 22 checks pass, levels, lvs, ir and power among them
-([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst), section 8). Run
-018 was the last top before it judged by a whole run (SIGNOFF FAIL;
-[runs/018-top-on-slice-017.rst](runs/018-top-on-slice-017.rst)); its IR variants, with
-each slice's power from its own runs, pass the top's 1.8% share (worst 1.00%, func SS),
-and no IR variant has been run on run 022.
+The top of record is run 023's final database
+([runs/023-top-second-eco.rst](runs/023-top-second-eco.rst)): run 021's routed top
+(flow of commit 11da198, on run 017's slice) through the first ECO of run 022 (commit
+bb4a3f5) and the second ECO round of commit b93825b, built to GDS with 0 router markers.
+Its whole recorded sign-off run is in section 11 of that record. In the flow's timing of it (one session per mode and corner), hold is met in
+every mode at both corners (worst +1.4 ps at FF) and shift and capture setup by +28.8
+ps; func setup misses by 37.7 ps at SS on five input paths through hold buffers, whose
+budgets the two-corner repair session read from another reference than the one-corner
+sign-off view; five pins stay over the slew limit (worst 0.359 ns). The core clock spreads 81.7 ps through the hierarchy at SS, under the 100 ps limit. Hold buffers
+are 7.76% of the top's cell area, under the 8% cap.
 
-Run 020 ([runs/020-top-column-segments.rst](runs/020-top-column-segments.rst)) took the
-top through global route on the flow of commit 7d0b488. Keeping each column's clock
-sinks in its own spine segment brought the tree stage's core spread to 66 to 73 ps, but
-the global router could not clear the overflow that it caused, so the segments were left
-out. With the skid clock gates placed in pairs and the late-register taps, the spread
-at the tree stage is 100.4 ps at SS (run 018: 146.4 ps), and global route has no
-overflow, setup +10.8 ps and hold +4.5 ps at FF.
+The second ECO round repairs on the first one's routed wires and routes again from the
+global routes that made them, so the repaired hold held within about 4 ps (run 022's
+whole new global route moved it by up to 16 ps). Before its repair steps it delays
+column 3's register tree by two tree buffers, where every earliest core register sat
+(675.9 to 741.8 ps at SS, against 712.5 to 787.0 ps for all others), and takes out 199
+hold buffers that kept at least 40 ps of hold slack in every mode, which left room under
+the cap for the 173 that its repair added at a 5 ps margin.
 
-Run 021 ([runs/021-top-routed-stepped-eco.rst](runs/021-top-routed-stepped-eco.rst))
-routed that top to 0 markers (112 minutes on twelve threads). Judged before its ECO (a
-trial final of the routed database, `signoff run --only timing,logic`, not recorded),
-setup is met in every mode at every corner, and run 018's shift and capture setup miss
-is gone; hold misses by 1.0 to 8.5 ps on 2 to 34 endpoints, and 22 pins are over the
-slew limit. The stepped ECO repairs both on the extracted wires in the flow (func hold
-+5.0 ps, 191 hold buffers, 22 slew and capacitance misses). Its route step stopped at
-DRT-1231 in its third iteration, on a scan enable pin with nothing changed near it; the
-retry that routes that pin's net again never ran in the first attempt (commit cd2f783
-mends it), and the second attempt stopped on the same pin at the same point.
-
-Run 022 ([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst)) takes
-that routed top through an ECO stage that no longer keeps any wire: the repair steps
-repair below a 10 ps hold margin in every mode (1,008 hold buffers; 7.81% of the cell
-area against the 8% cap), then every wire is destroyed and the whole design is routed
-globally and in detail again. Its first route step used an incremental global route,
-which in a fresh session left the 1,052 nets that the repair made without any global
-route; the detailed route then ended without DRT-1231 but with those nets unrouted
-(FLW-0203), and its database was not written. The step now routes the whole design
-globally (every pin covered, no overflow) and writes its database before any such
-error. The second route step routed the whole top to 0 markers in 142 minutes, so the
-ECO stage now ends with a routed database, and its final database, netlist, SPEF and
-GDS are built. But routing every wire again moved the repaired slack much further than
-the margin allowed for: in the flow's timing of the final database, func setup is -24.6
-ps at SS (an input path through two of the new hold buffers) and hold -5.2 to -6.3 ps
-at FF in every mode, with 15 pins over the slew limit; its recorded sign-off run reads
-the same misses (above).
+Run 022's final database (the first ECO with a whole new route) was judged by a whole
+recorded sign-off run: **SIGNOFF FAIL**, routing and drc failing on one M4 spacing defect
+(a router patch of `net10259` 12 nm from a VSS grid via, gone in run 023: sign-off's
+routing check passes on it), and slack, electrical, clocks, equiv and rtl open
+([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst), section 8). Runs
+018 to 021 are summarized in [runs/](runs/runs.rst): run 018 was the last top judged
+whole before it (SIGNOFF FAIL), run 020 tried column segments for the tree (overflow),
+and run 021 routed the top that the ECO rounds start from.
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -91,17 +71,17 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | +68.5 ps | run 018, 48089f3 |
-| Setup and hold, top, every mode and corner | met | run 022 final after its ECO (flow's timing, not sign-off): func setup -24.6 ps (SS), hold -6.3 ps func and capture, -5.2 ps shift (FF; open). Run 021 routed, before its ECO: setup met everywhere; hold func -6.1 ps (SS, 2 endpoints), -3.1 ps (TT, 12), -8.5 ps (FF, 34), shift and capture -1.0 ps (FF, 3); the ECO's repair reaches +5.0 ps in the flow, its route not finished (open). Run 018: hold -21.0 ps, setup -12.5 ps in shift and capture | run 022, bb4a3f5, `8_report.tcl`; run 021, 11da198 (trial final, sign-off `--only timing,logic`); run 018 |
-| Routing, top | 0 markers | run 022: 0 markers after the ECO's whole route (flow); run 021: 0 markers after detailed route. Run 018: 0 markers, sign-off routing and lvs pass | run 022, bb4a3f5, flow; run 021, 11da198, flow; run 018, 48089f3 + ECO 8229c16 |
-| Slew, top | Liberty's 0.32 ns | run 022 final (flow): 15 pins over at SS, worst 0.365 ns (open). Run 021 before its ECO: 22 pins over at SS, worst 0.369 ns (the ECO's func step repairs 22 misses, which did not hold after the whole route). Run 018: 4 pins, 0.357 ns | run 022, bb4a3f5, `8_report.tcl`; run 021, sign-off electrical (trial); run 018 |
-| Hold buffers, top | under 8% of cell area | 7.81% on run 022's final database (run 018: 5.89%) | run 022, bb4a3f5, `make check-hold-buffers` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | run 022 final: core 111.1 ps at SS and 67.5 ps at FF (open), shift phases at most 83.3 ps. Run 021 routed (before its ECO): core 119.5 ps at SS and 73.1 ps at FF (open); shift phases at most 82.6 ps (run 018: core 154.7 ps, phase 3 128.1 ps); run 020's tree stage read 100.4 ps at SS | run 022, bb4a3f5, `make check-clock-skew`; run 021, 11da198, on the trial final |
-| SLVT share, top | at most 28% | 0.01% on run 022's final database (run 018: 0.07%) | run 022, bb4a3f5, `make check-vt-share` |
-| IR drop and power, top | 1.8% share at 1x load | with each slice's power from its own runs: func SS 1.00% (261.9 mW), func FF 0.84% (331.0 mW), shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW), func TT 0.89% (287.8 mW) | run 018, `signoff/ir` |
-| DRC, top | kit deck clean | drc passes (272 of 1,357 windows, sampled by the command) | run 018, sign-off drc |
+| Setup and hold, top, every mode and corner | met | run 023 final: hold met in every mode at every corner (sign-off; flow worst +1.4 ps at FF); setup met in shift and capture (+28.8 ps at SS, flow); func setup -37.7 ps at SS on 6 input endpoints through hold buffers (sign-off, TNS -145.3 ps; open). Run 022 final: setup -24.6 ps, hold -6.3 ps at FF (recorded sign-off run). Run 018: hold -21.0 ps | run 023, b93825b, sign-off and `8_report.tcl`; run 022, bb4a3f5; run 018 |
+| Routing, top | 0 markers | run 023: 0 markers after the second ECO's route; sign-off routing passes (`--only routing`). Run 022: 0 markers in the flow, but sign-off routing and drc fail on one M4 spacing defect (a router patch 12 nm from a VSS grid via) | run 023, b93825b; run 022, bb4a3f5, recorded sign-off run |
+| Slew, top | Liberty's 0.32 ns | run 023 final: 5 pins over at SS, worst 0.359 ns (sign-off electrical; open). Run 022: 15 pins, 0.365 ns; run 021: 22 pins, 0.369 ns | run 023, b93825b, sign-off; run 022, bb4a3f5 |
+| Hold buffers, top | under 8% of cell area | 7.76% on run 023's final database (5,008 buffers; 199 taken out and 173 added by its ECO); run 022: 7.81% | run 023, b93825b, `make check-hold-buffers` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | run 023 final: core 81.7 ps at SS (705.2 to 786.9 ps) and 48.9 ps at FF, shift phases at most 69.7 ps: PASS. Run 022 final: core 111.1 ps at SS; run 018: 154.7 ps | run 023, b93825b, `make check-clock-skew`; run 022, bb4a3f5 |
+| SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
+| IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift variants not run on it. Run 018: shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW) | run 023, b93825b, `signoff/ir`; run 018 |
+| DRC, top | kit deck clean | run 023: drc passes (windows sampled by the command). Run 022: M4.S.1, 2 markers at one router patch | run 023, b93825b, recorded sign-off run; run 022 |
 | Clocks, top | port registers near the mean arrival, clock slew | run 021 before its ECO: clock slew passes; 3 of 169 clk_core port registers away from the mean, worst 68.8 ps against 58.8 ps at SS (u_drain.u_l2_skid.main_valid_reg, early; open). Run 018: one clock pin at 63 ps against 60 ps | run 021, sign-off clocks (trial); run 018 |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,725 to 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 018, `make own-checks` |
-| Flat timing through the hierarchy | met | run 021 before its ECO: func SS setup -7.5 ps (an input budget counted from a slice clocked late); hold -6.1 ps SS, -9.1 ps FF, -7.7 ps FF in shift and capture (repaired by the ECO in the flow); shift and capture SS setup -221.5 ps into column 2 on the reset path through a slice's reset-forced outputs (run 018: -163.7 ps; open) | run 021, 11da198, `make check-flat-timing` on the trial final |
+| Flat timing through the hierarchy | met | run 023 final: func SS setup -68.3 ps (the input paths into slice 7), hold -7.9 ps at FF inside slice 2's input skid (sign-off at the slice pins: +1.4 ps), shift and capture hold -0.6 ps at FF; shift and capture SS setup -269.9 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 023, b93825b, `make check-flat-timing` |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
 | Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 022's final database, recorded, SIGNOFF FAIL (fail routing, drc; open equiv, rtl, slack, clocks, electrical; 22 pass) | run 017, 21f4999; run 022, whole run at 7ef83a6 |
 
@@ -153,40 +133,43 @@ the rtl row; `make reports`, with the slice's timing summaries at SS, TT and FF 
 every mode from run 017 (setup at least +38.2 ps, hold at least +7.1 ps) and the top's
 from run 021's trial final (in runs/021).
 
-Open, from run 021 (its routed top before the ECO) unless named:
-- The routed, repaired top's whole sign-off run. Run 021's ECO route, which kept the
-  untouched wires, stopped at DRT-1231 twice (runs/021, 4.1); run 022's ECO routes every
-  net again instead (runs/022), to 0 markers. Its final database misses in the flow:
-  func setup -24.6 ps at SS, hold -6.3 ps (func, capture) and -5.2 ps (shift) at FF, 15
-  slew pins (runs/022, 5). A whole route after the repair loses the repair: the next
-  step is a second repair round on the new wires followed by a route that keeps them.
-  Its recorded whole sign-off run (runs/022, 8) reads the same misses and also fails
-  routing and drc on one M4 spacing defect (a router patch of `net10259` 12 nm from a
-  VSS grid via at (299.80, 106.94) um). Review row R3 stays open.
-- Top hold before the ECO: -1.0 to -8.5 ps on 2 to 34 endpoints (func at every corner,
-  shift and capture at FF); run 022's repair steps reach +10.0 ps in every mode in the
-  flow on run 021's wires, but -5.2 to -6.3 ps at FF after its whole route.
-- Top slew on 22 pins (0.369 ns against 0.32 ns), repaired by the ECO's func step in the
-  flow. Their cause is read (runs/022, 2): INVx2 cells at crossbar destination 0 and 4
-  output skid registers drive slice 0 and 4 inputs 229 to 347 um away with no buffer,
-  since those skids are placed on the spine away from column 0.
-- The core skew through the hierarchy: 119.5 ps at SS after routing (100.4 ps at the
-  tree stage) against 100 ps; the shift phases pass (at most 82.6 ps). Sign-off's port
-  skew reads the same spread: 3 of 169 clk_core port registers away from the mean arrival
-  (68.8 ps against 58.8 ps); the clock slew passes.
+Closed in runs 022 and 023: an ECO that ends with a routed database (run 022, by a
+whole route; run 023, by a route from the global routes that made the wires it repairs
+on); the top's hold in every mode at every corner (run 023, sign-off); the core skew
+through the hierarchy (run 023: 81.7 ps at SS, 48.9 ps at FF, shift phases at most 69.7
+ps), by two tree buffers at the root of column 3's register tree; the hold buffer cap
+after a second repair round (7.76%), by taking out buffers that no mode needs; the
+top's record row in `runs/signoff.csv` (run 022's whole run).
+
+Open, from run 023's final database unless named:
+- Func setup at SS: -37.7 ps on 6 input endpoints (`core_valid[28]` to `[31]` into
+  `u_slice_7`, `l2_ready` into the L2 skid's clock gate), each through hold buffers that
+  the ECO's func step added with both corners in one session, where the input budgets
+  count from another reference register than in the one-corner view of sign-off. Next:
+  repair func setup and hold in one-corner sessions, as the test modes already are.
+- Top slew: 5 pins over 0.32 ns at SS (worst 0.359 ns), INVx2 drivers of
+  `receive_flit` nets from crossbar destinations 0 and 4 into slices 0 and 4, whose
+  skids sit on the spine away from column 0; why the func step left these five is not
+  read.
+- The whole sign-off run of run 023's final database: see its record, section 11.
 - Flat timing: in shift and capture, the reset path through a slice's reset-forced drain
-  outputs misses by 221.5 ps into column 2 (run 018: 163.7 ps; per-phase bound of commit
-  78b6d68); func setup -7.5 ps on an input budget, from the core skew. Sign-off does not see the path, since the slice's timing view, written with
-  test_mode low, has no arc for it.
+  outputs misses into column 2 (run 022: -273.6 ps; run 021: -221.5 ps; per-phase bound
+  of commit 78b6d68); sign-off does not see the path, since the slice's timing view,
+  written with test_mode low, has no arc for it. Run 023: -269.9 ps; func -68.3 ps setup at SS and -7.9 ps hold at FF inside slices 7 and 2 on their input paths.
 - equiv and rtl ('tool:' rows, signoff 1.6d): the command cannot name the slice scan
-  inputs that the top's scan stitching rewires; the rtl check also leaves 24
-  destination-skid registers (home field bits) undecided, not yet read further.
+  inputs that the top's scan stitching rewires (tried again on run 022's final database:
+  `[[inserted]] ports: u_slice_*/scan_in* matches no port of the final netlist`); the
+  rtl check also leaves 24 destination-skid registers (home field bits) undecided, not
+  yet read further.
 - The flow's floorplan drop estimate (`scripts/ir_estimate.tcl`) still compares with the
-  earlier 2.0% share in `flow/top/settings.tcl`; at the locked 1.8% its VSS estimate
-  (1.83%) would stop the flow, though sign-off's ir read 1.00% on run 018. Changing the
-  setting rebuilds every top stage, so it waits for the next full top run.
+  earlier 2.0% share in `flow/top/settings.tcl`, whose note on the ECO margin also
+  describes the route step before run 022; at the locked 1.8% its VSS estimate (1.83%)
+  would stop the flow, though sign-off's ir read 1.00% on run 018. Changing the setting
+  rebuilds every top stage, so it waits for the next full top run.
 - The release run (`make signoff` from an empty build/), its record, and the top's
-  hand-off from a final database of this flow.
+  hand-off from a final database of this flow; the second ECO round is a stage of
+  `make` but has run only on run 022's database in `build/top_b`, not from an empty
+  build/.
 The top's remaining mutant survivors are a bank clock inversion and a drain slot select:
 the first only moves a read that no later cycle repeats on the same bank, and the second
 only loads a beat register with the value it already holds, so no test from the ports
