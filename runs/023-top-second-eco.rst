@@ -283,13 +283,15 @@ is the reset path into column 2 (run 022: -273.6 ps), through a slice's reset-fo
 =====================
 
 ``signoff run signoff/sternway_rdu.toml --record`` on this final database
-(``build/top`` linked to ``build/top_b``), started once the GDS was written, beside the
-flow's reports, the own checks and the IR variants. Its lines so far:
+(``build/top`` linked to ``build/top_b``; sign-off 1.6d, 113 minutes, beside the flow's
+reports, the own checks and the IR variants). It wrote the top's 19 figures to
+``runs/signoff.csv`` (setup -0.037679 ns, hold +0.001373 ns, 287.88 mW):
 
 .. code-block:: text
 
    PASS   lock, size, design, structure, bench, gatesim, coverage, crossings, power, grid,
-          mutants, placement, parasitics, corners, macros, lvs, drc, ir
+          mutants, placement, parasitics, corners, macros, lvs, drc, ir, exceptions,
+          constrained, sdc, routing, levels, goals
    OPEN   equiv        5 of 6   32 slice scan_in pins ('tool:' row)
    OPEN   rtl          4 of 6   the same 32 pins; 24 destination-skid registers undecided
    OPEN   electrical  16 of 19  slew at SS in every mode: 5 pins over; worst _28822_/Y
@@ -297,6 +299,43 @@ flow's reports, the own checks and the IR variants. Its lines so far:
    OPEN   slack       44 of 45  setup/func/SS -37.7 ps, core_valid[30] to u_slice_7/core_valid[2];
                                 6 of 16,466 endpoints miss, by 145.3 ps in all; hold passes in
                                 every mode at every corner
+   FAIL   clocks      24 of 25  pending/*: nothing fails under the pending row
+                                sternway_rdu:clocks: remove the row
+   N/A    record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sternway_rdu (not signed off): 24 passed; failed: clocks;
+                open: equiv, rtl, slack, electrical
+
+Every clocks item passes, port skew included (run 022: 66.1 ps against 58.8 ps, on the
+register tree that the clock step delays); the one failing item is the pending row for
+port skew, which is now taken out of ``signoff/pending``. The clocks check was not run
+again after that, since it takes most of a whole run's time (its timing sessions ran 55
+minutes each here).
 
 ``signoff run signoff/sternway_rdu.toml --only routing --out build/signoff/routing-r023``,
 beside it: ``PASS routing 6 of 6 items passed``.
+
+12 Scan Shift
+=============
+
+``make check-scan-shift`` on the slice's and run 023's final netlists: both pass; the
+top's 8 chains shift with every flop on random data, at most 4,734 flops a chain
+(balance 0.25%), the slice's at most 505 (0.20%).
+
+13 Not Checked
+==============
+
+The shift IR variants (section 9). The clocks check after the pending row was taken out.
+The second ECO round has run only on run 022's database in ``build/top_b``, not from an
+empty build folder. The top's timing summaries and hand-off views were not rebuilt from
+this database.
+
+14 Next
+=======
+
+* Repair func setup and hold in one-corner sessions (SS for setup and slew, FF for hold,
+  each with the other's input budgets read in a session of its own), so that hold
+  buffers on input paths do not break SS setup; then a route from the kept global
+  routes, as here.
+* Read why the func step's slew repair left five ``receive_flit`` drivers at INVx2.
+* Give the slice's timing view the test-mode reset arcs, or the test modes a view of
+  their own, for the flat reset path into column 2.

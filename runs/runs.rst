@@ -285,7 +285,7 @@ check (run 020).
    * - 023
      - top
      - b93825b
-     - second ECO on run 022's wires: clock step at column 3's register tree (core skew 111.1 to 81.7 ps at SS), 199 hold buffers taken out and 173 added (7.76%), route from the kept global routes (0 markers, 141 min); hold met in every mode at sign-off, func setup misses on 6 input endpoints
+     - second ECO on run 022's wires: clock step at column 3's register tree (core skew 111.1 to 81.7 ps at SS), 199 hold buffers taken out and 173 added (7.76%), route from the kept global routes (0 markers, 141 min); whole recorded sign-off run: SIGNOFF FAIL (24 pass; clocks only on a pending row to remove; slack, electrical, equiv, rtl open), hold met in every mode, func setup misses on 6 input endpoints
      - -37.7 (sign-off, func SS, 6 input endpoints)
      - -145.3
      - +1.4 (flow, FF; sign-off hold met everywhere)

@@ -26,7 +26,10 @@ The top of record is run 023's final database
 ([runs/023-top-second-eco.rst](runs/023-top-second-eco.rst)): run 021's routed top
 (flow of commit 11da198, on run 017's slice) through the first ECO of run 022 (commit
 bb4a3f5) and the second ECO round of commit b93825b, built to GDS with 0 router markers.
-Its whole recorded sign-off run is in section 11 of that record. In the flow's timing of it (one session per mode and corner), hold is met in
+Its whole recorded sign-off run (sign-off 1.6d, in `runs/signoff.csv`) is **SIGNOFF
+FAIL**: 24 checks pass, drc, routing, lvs, ir, power and levels among them; clocks fails
+only on a pending row that asked to be removed (its port skew now passes; the row is
+gone); slack (func setup at SS), electrical (5 slew pins), equiv and rtl are open.In the flow's timing of it (one session per mode and corner), hold is met in
 every mode at both corners (worst +1.4 ps at FF) and shift and capture setup by +28.8
 ps; func setup misses by 37.7 ps at SS on five input paths through hold buffers, whose
 budgets the two-corner repair session read from another reference than the one-corner
@@ -79,11 +82,11 @@ are recorded in [runs/](runs/runs.rst).
 | SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
 | IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift variants not run on it. Run 018: shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW) | run 023, b93825b, `signoff/ir`; run 018 |
 | DRC, top | kit deck clean | run 023: drc passes (windows sampled by the command). Run 022: M4.S.1, 2 markers at one router patch | run 023, b93825b, recorded sign-off run; run 022 |
-| Clocks, top | port registers near the mean arrival, clock slew | run 021 before its ECO: clock slew passes; 3 of 169 clk_core port registers away from the mean, worst 68.8 ps against 58.8 ps at SS (u_drain.u_l2_skid.main_valid_reg, early; open). Run 018: one clock pin at 63 ps against 60 ps | run 021, sign-off clocks (trial); run 018 |
-| Scan chains, top | 8, shift through every chain | 8 chains, 4,725 to 4,737 flops, balance 0.25%, shift simulation passes on the final netlist | run 018, `make own-checks` |
+| Clocks, top | port registers near the mean arrival, clock slew | run 023: every clocks item passes, port skew included (24 of 25 items; the 25th asked to remove the pending port-skew row, now removed). Run 022: 3 of 169 clk_core port registers away from the mean, 66.1 ps against 58.8 ps | run 023, b93825b, recorded sign-off run; run 022 |
+| Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 023's final netlist (slice: 505, 0.20%) | run 023, b93825b, `make check-scan-shift` |
 | Flat timing through the hierarchy | met | run 023 final: func SS setup -68.3 ps (the input paths into slice 7), hold -7.9 ps at FF inside slice 2's input skid (sign-off at the slice pins: +1.4 ps), shift and capture hold -0.6 ps at FF; shift and capture SS setup -269.9 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 023, b93825b, `make check-flat-timing` |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 022's final database, recorded, SIGNOFF FAIL (fail routing, drc; open equiv, rtl, slack, clocks, electrical; 22 pass) | run 017, 21f4999; run 022, whole run at 7ef83a6 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 023's final database, recorded, SIGNOFF FAIL (24 pass; clocks fails on a pending row to remove, now removed; open slack, electrical, equiv, rtl). Run 022: SIGNOFF FAIL (routing, drc) | run 017, 21f4999; run 023, whole run at 8211061 + b93825b flow; run 022 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -151,7 +154,7 @@ Open, from run 023's final database unless named:
   `receive_flit` nets from crossbar destinations 0 and 4 into slices 0 and 4, whose
   skids sit on the spine away from column 0; why the func step left these five is not
   read.
-- The whole sign-off run of run 023's final database: see its record, section 11.
+- The clocks check after its pending row was removed: not run again (runs/023, 11).
 - Flat timing: in shift and capture, the reset path through a slice's reset-forced drain
   outputs misses into column 2 (run 022: -273.6 ps; run 021: -221.5 ps; per-phase bound
   of commit 78b6d68); sign-off does not see the path, since the slice's timing view,
