@@ -319,7 +319,8 @@ beside it: ``PASS routing 6 of 6 items passed``.
 
 ``make check-scan-shift`` on the slice's and run 023's final netlists: both pass; the
 top's 8 chains shift with every flop on random data, at most 4,734 flops a chain
-(balance 0.25%), the slice's at most 505 (0.20%).
+(balance 0.25%), the slice's at most 505 (0.20%). ``make check-channels``: PASS, widest
+channel 10.37 um (``u_slice_6`` to ``u_slice_7``).
 
 13 Not Checked
 ==============
