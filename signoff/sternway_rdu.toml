@@ -69,11 +69,17 @@ lib  = { slow = "build/slice/rdu_slice_SS.lib", typical = "build/slice/rdu_slice
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+# The top's scan stitching rewires the scan_in pins of the hardened slices
+# at layout, as it does the top's own scan ports. With scan_en low each
+# slice's scan flops take their functional input and its chains carry no
+# data, so in the functional comparison those pins are held at 0 like the
+# scan enable (the scan shift simulation of make own-checks shifts the
+# chains through them).
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched by location after synthesis"
+reason = "scan flops are swapped and stitched by location after synthesis, the slices' scan_in pins included"
 
 # ---------------------------------------------------------------------------
 # Crossings
