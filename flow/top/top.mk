@@ -41,7 +41,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-test-hold top-groute top-route top-eco top-eco2 top-final top-reports top-gds top-image top-early top-clean
+        top-test-hold top-groute top-route top-eco top-eco2 top-eco3 top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -275,11 +275,39 @@ $(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco2.hash
 
 top-eco2: $(TOP_BUILD)/7_eco2.odb
 
+# Third ECO round on the second one's wires (7_eco3.tcl): its parasitics,
+# the test modes' hold slack through every hold buffer, the repair steps
+# with the parasitics read ahead of the SDC, and a route of the touched
+# nets alone.
+TOP_ECO3_STEPS := extract slack_capture_fast slack_shift_fast $(TOP_ECO_REPAIR_STEPS)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/7_eco3.hash, \
+  $(TOP_BUILD)/7_eco2.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+  flow/top/7_eco3.tcl flow/top/eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) \
+  $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/7_eco3.odb: $(TOP_BUILD)/7_eco3.hash
+	@mkdir -p $(TOP_LOGS)
+	@for step in $(TOP_ECO3_STEPS); do \
+	  log=$(TOP_LOGS)/7_eco3_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_eco3.tcl  > $$log"; \
+	  start=$$(date +%s); \
+	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_eco3.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
+	done
+	$(call run_logged,$(TOP_LOGS)/7_eco3_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_eco3.tcl)
+
+top-eco3: $(TOP_BUILD)/7_eco3.odb
+
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_eco2.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_eco3.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash

@@ -1,0 +1,523 @@
+# ============================================================================
+# 7_eco3.tcl : sternway_rdu third timing ECO, on the second ECO's wires
+# ============================================================================
+# Run 023 (7_eco2.tcl) left func setup at SS at -37.7 ps on six input
+# endpoints (core_valid[28..31] into u_slice_7, l2_ready into the L2
+# skid's two clock gates), each through two hold buffers, and five slew
+# pins. Its repair steps read the mode's SDC before the extracted
+# parasitics. The SDC measures the clock tree to place the port budgets
+# (at_mean_arrival), so with estimated wires it put the core ports'
+# reference 21 ps late (828.4 ps against 807.5 ps at SS): the func step
+# saw these six endpoints as met, and its hold repair at FF added the
+# buffers that now break them. Every session here reads the SPEF before
+# the SDC and again after it, as the report stage and sign-off do.
+#
+# One step a session:
+#   extract        parasitics of 7_eco2.odb
+#   slack_capture_fast, slack_shift_fast
+#                  hold slack at FF through every hold buffer, one test
+#                  mode a session
+#   func           functional mode at SS and FF: hold buffers on paths that
+#                  miss setup at SS are taken out where every mode keeps
+#                  the hold margin without them; then slew and
+#                  capacitance, setup by sizing and Vt, and hold
+#   capture_slow   capture mode at SS: setup and hold
+#   shift_slow     shift mode at SS: hold
+#   capture_fast   capture mode at FF: hold
+#   shift_fast     shift mode at FF: hold
+#   route          only the nets that the steps touched lose their wires
+#                  and get new global routes; every other net keeps its
+#                  wires and global routes. If the router stops on pins
+#                  without access more often than the retries allow, every
+#                  wire is destroyed and the whole design is routed from
+#                  the kept global routes, as 7_eco2.tcl does.
+
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/closure.tcl
+source flow/top/eco.tcl
+
+set step $::env(ECO_STEP)
+set steps {func capture_slow shift_slow capture_fast shift_fast route}
+set spef_file $build_dir/7_eco3.in.spef
+set places_file $build_dir/7_eco3.places.tsv
+
+if {$step eq "extract"} {
+  # Extraction drops the router's patches from the database in memory,
+  # so it saves nothing but the SPEF.
+  read_db $build_dir/7_eco2.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  exit
+}
+
+# The SDC measures the tree on the wires that are loaded when it is read,
+# so the SPEF comes first; it is read again for the loads that the SDC
+# sets.
+proc read_timing {mode corners} {
+  global spef_file
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+  read_propagated_sdc $mode
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+proc is_hold_buffer {name} {
+  return [regexp {^hold[0-9]+$} $name]
+}
+
+# ===========================================================================
+# Hold slack through every hold buffer in the test modes at FF
+# ===========================================================================
+if {[string match slack_* $step]} {
+  lassign [split [string range $step 6 end] _] mode corner
+  read_top_corner $corner
+  read_db $build_dir/7_eco2.odb
+  set block [ord::get_db_block]
+  set_top_parasitics
+  read_timing $mode [list $corner]
+  sta::worst_slack_cmd min
+  set handle [open $build_dir/7_eco3.$step.tsv w]
+  set count 0
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    if {![is_hold_buffer $name]} continue
+    set pin [get_pins -of_objects $inst -filter "direction == output"]
+    puts $handle "$name\t[get_property $pin slack_min]"
+    incr count
+  }
+  close $handle
+  utl::info FLW 240 "$step: hold slack of $count hold buffers written"
+  exit
+}
+
+set index [lsearch -exact $steps $step]
+if {$index < 0} {
+  utl::error FLW 241 "unknown ECO step $step"
+}
+set source_db [expr {$index == 0 ? "$build_dir/7_eco2.odb"
+  : "$build_dir/7_eco3.[lindex $steps [expr {$index - 1}]].odb"}]
+
+# ===========================================================================
+# Hold buffers on paths that miss setup
+# ===========================================================================
+# The worst slack of each hold buffer's output in a test mode at FF, from
+# the slack steps; a buffer that a mode's file lacks counts as having none
+# to spare.
+proc test_mode_hold_slacks {} {
+  global build_dir
+  set sessions {slack_capture_fast slack_shift_fast}
+  set slack {}
+  set seen {}
+  foreach session $sessions {
+    set file_name $build_dir/7_eco3.$session.tsv
+    if {![file exists $file_name]} {
+      utl::error FLW 242 "no hold slack file $file_name"
+    }
+    set handle [open $file_name r]
+    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+      set fields [split $line "\t"]
+      if {[llength $fields] != 2} {
+        utl::error FLW 243 "unparsed line in $file_name: $line"
+      }
+      lassign $fields name value
+      if {![string is double -strict $value]} {
+        # An untimed buffer ("INF" or empty) is judged as having no slack.
+        set value -1e9
+      }
+      if {![dict exists $slack $name] || $value < [dict get $slack $name]} {
+        dict set slack $name $value
+      }
+      dict incr seen $name
+    }
+    close $handle
+  }
+  dict for {name count} $seen {
+    if {$count != [llength $sessions]} {
+      dict set slack $name -1e9
+    }
+  }
+  return $slack
+}
+
+# A buffer's delay from its input to its output, the larger of rise and
+# fall, at the early (min) or late (max) side
+proc buffer_delay {inst side} {
+  set from [get_pins -of_objects $inst -filter "direction == input"]
+  set to [get_pins -of_objects $inst -filter "direction == output"]
+  set edge [get_timing_edges -from $from -to $to]
+  set delay 0.0
+  foreach edge_dir {rise fall} {
+    set value [get_property $edge delay_${side}_$edge_dir]
+    if {![string is double -strict $value]} {
+      utl::error FLW 244 "no $side delay for [get_full_name $inst]"
+    }
+    set delay [expr {max($delay, $value)}]
+  }
+  return $delay
+}
+
+# Takes out hold buffers on the worst path to each endpoint that misses
+# setup at SS, nearest the path's start first, while the path keeps the
+# hold margin in func (both corners loaded: the FF side governs) and in
+# every test mode at FF, counting what each buffer taken out before it on
+# the same path has cost. It stops on a path once the buffers taken out
+# give back its miss at SS.
+proc remove_setup_hold_buffers {} {
+  global eco_setup_margin eco_hold_margin build_dir
+  set test_slack [test_mode_hold_slacks]
+  # The paths are read from the timer's report: the path objects of this
+  # OpenROAD crash when their pins are listed (run 024's first tries).
+  # with_output_to_variable runs its body outside this procedure, so the
+  # command is built here with its values.
+  set report [list report_checks -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -format full -digits 2]
+  with_output_to_variable text $report
+  set path_list {}
+  set starts [regexp -all -inline -indices {Startpoint:} $text]
+  lappend starts [list [string length $text] [string length $text]]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set from [lindex $starts $i 0]
+    set to [expr {[lindex $starts [expr {$i + 1}] 0] - 1}]
+    set path_text [string range $text $from $to]
+    if {![regexp {Endpoint: (\S+)} $path_text -> endpoint]
+        || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $path_text -> slack]} {
+      utl::error FLW 263 "unparsed path in the setup report: [string range $path_text 0 200]"
+    }
+    set pin_names [regexp -all -inline {\mhold[0-9]+/[A-Z]+} $path_text]
+    lappend path_list [list $endpoint $slack $pin_names]
+  }
+  if {![llength $path_list] && [lindex [worst_slacks] 0] < $eco_setup_margin} {
+    utl::error FLW 264 "setup misses the margin, but the setup report lists no path"
+  }
+  set removed {}
+  set log {}
+  foreach entry $path_list {
+    lassign $entry endpoint slack pin_names
+    set needed [expr {$eco_setup_margin - $slack}]
+    set buffers {}
+    foreach pin_name $pin_names {
+      if {[regexp {^(hold[0-9]+)/([^/]+)$} $pin_name -> name]
+          && [get_property [get_pins $pin_name] direction] eq "output"} {
+        lappend buffers $name
+      }
+    }
+    set lost 0.0
+    set gained 0.0
+    foreach name $buffers {
+      if {[dict exists $removed $name]} {
+        set lost [expr {$lost + [lindex [dict get $removed $name] 0]}]
+        set gained [expr {$gained + [lindex [dict get $removed $name] 1]}]
+      }
+    }
+    foreach name $buffers {
+      if {$gained >= $needed} break
+      if {[dict exists $removed $name]} continue
+      set inst [get_cells $name]
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      set func_slack [get_property $out slack_min]
+      set test [expr {[dict exists $test_slack $name] ? [dict get $test_slack $name] : -1e9}]
+      set early [buffer_delay $inst min]
+      set late [buffer_delay $inst max]
+      set left [expr {min($func_slack, $test) - $lost - $early}]
+      if {$left >= $eco_hold_margin} {
+        dict set removed $name [list $early $late]
+        set lost [expr {$lost + $early}]
+        set gained [expr {$gained + $late}]
+        lappend log [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\tremoved" \
+          $endpoint $name $needed $func_slack $test $early $late]
+      } else {
+        lappend log [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\tkept" \
+          $endpoint $name $needed $func_slack $test $early $late]
+      }
+    }
+  }
+  set handle [open $build_dir/7_eco3.unbuffer.tsv w]
+  puts $handle "endpoint\tbuffer\tsetup_needed_ps\tfunc_hold_slack_ps\ttest_hold_slack_ps\tearly_delay_ps\tlate_delay_ps\taction"
+  foreach line $log {
+    puts $handle $line
+  }
+  close $handle
+  set names [dict keys $removed]
+  utl::info FLW 245 "[llength $path_list] endpoints below the setup margin; [llength $names] hold buffers on their paths are taken out"
+  if {[llength $names]} {
+    set before_count [hold_buffer_count]
+    # remove_buffers takes instance names as separate arguments (see
+    # 7_eco2.tcl); the count stops a removal of other buffers.
+    remove_buffers {*}$names
+    set count [expr {$before_count - [hold_buffer_count]}]
+    if {$count != [llength $names]} {
+      utl::error FLW 246 "$count hold buffers were taken out, not [llength $names]"
+    }
+  }
+}
+
+# Pins over their slew limit, with their nets, in the log
+proc report_slew_pins {label} {
+  set pins [sta::max_slew_violation_count]
+  utl::info FLW 247 "$label: $pins pins over their slew limit"
+  if {$pins > 0} {
+    report_check_types -max_slew -violators
+  }
+  return $pins
+}
+
+# The pins over their slew limit, read from the violator report; a line
+# that is not understood, or a count that differs from the timer's, stops
+# the step.
+proc slew_violator_pins {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 261 "unparsed slew report line: $line"
+    }
+    lappend pins $name
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 262 "the slew report lists [llength $pins] pins, the timer counts $count"
+  }
+  return $pins
+}
+
+# A driver that repair_design leaves over its slew limit is sized up within
+# its family (INVx2 to INVx3 and so on) while a larger one exists.
+proc size_up_slew_drivers {} {
+  set count 0
+  foreach round {1 2 3} {
+    set changed 0
+    set done {}
+    foreach name [slew_violator_pins] {
+      set pin [get_pins $name]
+      set drivers {}
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [$pin instance]
+      } else {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          lappend drivers [$driver instance]
+        }
+      }
+      foreach driver $drivers {
+        set driver_name [get_full_name $driver]
+        if {[dict exists $done $driver_name]} continue
+        dict set done $driver_name 1
+        set cell [get_property $driver ref_name]
+        if {![regexp {^(INV|BUF)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $cell -> family size fast suffix]} continue
+        set larger ""
+        foreach next {3 4 5 6 8 10 12 16} {
+          if {$next <= $size} continue
+          set candidate ${family}x${next}${fast}_$suffix
+          if {[llength [get_lib_cells -quiet */$candidate]]} {
+            set larger $candidate
+            break
+          }
+        }
+        if {$larger eq ""} continue
+        utl::info FLW 248 "slew: $driver_name $cell -> $larger"
+        replace_cell $driver [lindex [get_lib_cells */$larger] 0]
+        incr changed
+        incr count
+      }
+    }
+    if {!$changed} break
+  }
+  return $count
+}
+
+# ===========================================================================
+# Repair steps
+# ===========================================================================
+if {$step ne "route"} {
+  if {$step eq "func"} {
+    read_top_corners
+    set mode func
+    set corners {slow fast}
+  } else {
+    lassign [split $step _] mode corner
+    read_top_corner $corner
+    set corners [list $corner]
+  }
+  read_db $source_db
+  set block [ord::get_db_block]
+  set_top_parasitics
+  set_cell_choices
+  read_timing $mode $corners
+
+  if {$step eq "func"} {
+    remove_fillers
+    write_places $places_file [cell_places]
+  }
+  lassign [worst_slacks] setup_before hold_before
+  set buffers_before [hold_buffer_count]
+  utl::info FLW 249 [format "%s before repair: setup %.1f ps, hold %.1f ps" $step $setup_before $hold_before]
+  set before [cell_places]
+
+  if {$step eq "func"} {
+    remove_setup_hold_buffers
+    lassign [worst_slacks] setup_now hold_now
+    utl::info FLW 250 [format "func after the hold buffers on failing paths are taken out: setup %.1f ps, hold %.1f ps" \
+      $setup_now $hold_now]
+
+    # Slew and capacitance with the test inputs free, so that scan paths
+    # are repaired too, to a margin below the limit; then any driver left
+    # over its limit is sized up.
+    set held_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $held_inputs
+    report_slew_pins "func before repair_design"
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    report_slew_pins "func after repair_design"
+    utl::info FLW 251 "[size_up_slew_drivers] slew drivers sized up"
+    report_slew_pins "func after sizing"
+    set_case_analysis 0 $held_inputs
+  }
+
+  # Setup at SS in func and capture by sizing, Vt and pin swaps alone (the
+  # resizer's buffer removal and rebuffering estimate from global routes,
+  # which this session does not have, and crashed in run 024's trial);
+  # hold in every mode at the step's corners.
+  if {$step in {func capture_slow} && [lindex [worst_slacks] 0] < $eco_setup_margin} {
+    unset_dont_use [get_lib_cells $slvt_cells]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
+      -skip_buffering -skip_gate_cloning -verbose
+    set_dont_use [get_lib_cells $slvt_cells]
+  }
+  if {[lindex [worst_slacks] 1] < $eco_hold_margin} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+  legalize_changes $before
+
+  lassign [worst_slacks] setup_after hold_after
+  set added [expr {[hold_buffer_count] - $buffers_before}]
+  utl::info FLW 252 [format "%s after repair: setup %.1f ps, hold %.1f ps, %d hold buffers added" \
+    $step $setup_after $hold_after $added]
+  write_step_metrics $build_dir/7_eco3.$step.metrics $setup_before $hold_before \
+    $setup_after $hold_after $added
+  write_db $build_dir/7_eco3.$step.odb
+  exit
+}
+
+# ===========================================================================
+# Route step
+# ===========================================================================
+read_top_corners
+read_db $source_db
+set block [ord::get_db_block]
+set_top_parasitics
+read_propagated_sdc func
+
+set before [read_places $places_file]
+set after [cell_places]
+
+# The nets of every new, resized or moved cell, and of every pin outside
+# its net's global routes (a removed buffer leaves its nets joined under
+# one name)
+set changed 0
+set touched {}
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  incr changed
+  add_inst_nets touched [$block findInst $name]
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+set repair_nets [dict size $touched]
+set uncovered [uncovered_nets]
+set touched [dict merge $touched $uncovered]
+utl::info FLW 253 [format "%d cells changed, %d removed; %d nets of theirs, %d with a pin outside their global routes" \
+  $changed $removed $repair_nets [dict size $uncovered]]
+
+set kept {}
+dict for {name net} [signal_nets] {
+  if {[dict exists $touched $name]} continue
+  dict set kept $name [net_guides $net]
+}
+utl::info FLW 254 "[dict size $kept] nets keep their wires and global routes"
+utl::info FLW 255 "wires of [destroy_wires $touched] touched nets destroyed"
+
+# A resized cell keeps the preferred access points that the last detailed
+# route gave its pins on the old master. The global router places a pin
+# by them, so it put the resized AND4x2 _32636_'s output one routing cell
+# off its pin (run 024's first route step, stopped by the check below).
+# They are cleared on every changed cell; the router finds new ones.
+set cleared 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]]} {
+      $iterm clearPrefAccessPoints
+      incr cleared
+    }
+  }
+}
+utl::info FLW 265 "preferred access points of $cleared pins of changed cells cleared"
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Nets that keep their wires are left as they are; the global router
+# routes those without wires, the touched ones.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/7_eco3.congestion.rpt
+
+dict for {name guides} $kept {
+  set_net_guides [$block findNet $name] $guides
+}
+set unguided [uncovered_nets]
+if {[dict size $unguided]} {
+  utl::error FLW 256 "[dict size $unguided] nets have a pin outside their global routes, first [lrange [dict keys $unguided] 0 9]"
+}
+
+set drc_file $build_dir/7_eco3.drc.rpt
+set route_log $build_dir/7_eco3.route.log
+file delete -force $route_log
+set incremental_attempts 8
+if {[catch {route_with_retries $drc_file $route_log $incremental_attempts} message]} {
+  # Only the retries running out falls back to the whole route; any other
+  # stop is an error.
+  if {![string match "*FLW-0216*" $message] && ![string match "*stopped at DRT-1231*" $message]} {
+    error $message
+  }
+  utl::warn FLW 257 "the incremental route stopped at DRT-1231 $incremental_attempts times; every wire is destroyed and the whole design routed from the kept global routes"
+  destroy_wires [signal_nets]
+  route_with_retries $drc_file $route_log 5
+}
+if {![design_is_routed -verbose]} {
+  write_db $build_dir/7_eco3.unrouted.odb
+  utl::error FLW 258 "nets are left unrouted after the ECO (database in 7_eco3.unrouted.odb)"
+}
+
+set markers [count_markers $drc_file]
+if {$markers > 0} {
+  set marked [marker_nets $drc_file]
+  utl::warn FLW 259 "after the ECO route: $markers markers; [dict size $marked] nets at them are routed again"
+  destroy_wires $marked
+  route_with_retries $drc_file $route_log 5
+  set markers [count_markers $drc_file]
+}
+if {$markers > 0} {
+  utl::warn FLW 260 "after the ECO: $markers routing markers"
+} else {
+  utl::info FLW 260 "after the ECO: no routing markers"
+}
+
+source flow/top/fill.tcl
+fill_rows
+global_connect
+require_connected_supplies
+
+save_stage 7_eco3
