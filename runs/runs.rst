@@ -293,3 +293,14 @@ check (run 020).
      - 0 (ECO route; sign-off routing passes)
      - .
      - ``023-top-second-eco.rst``
+   * - 024
+     - top
+     - f0b7e96
+     - third ECO on run 023's wires with the SPEF read ahead of the SDC (run 023's steps had put the core ports' reference 21 ps late): 3 hold buffers on setup-failing input paths out, 5 slew pins repaired, setup by Vt and sizing, 31 hold buffers; route keeping the untouched nets' wires stopped twice at DRT-1231 on untouched scan-enable pins in its third iteration, then stopped for time (no routed database); equiv and rtl pass with the slices' scan_in pins held under [[inserted]]
+     - +13.2 (ECO func step, SS and FF loaded; not routed)
+     - 0.0
+     - +5.1 (ECO func step)
+     - 0 (ECO global route of the touched nets)
+     - . (route stopped)
+     - .
+     - ``024-top-third-eco.rst``

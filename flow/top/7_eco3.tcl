@@ -25,12 +25,11 @@
 #   shift_slow     shift mode at SS: hold
 #   capture_fast   capture mode at FF: hold
 #   shift_fast     shift mode at FF: hold
-#   route          only the nets that the steps touched lose their wires
-#                  and get new global routes; every other net keeps its
-#                  wires and global routes. If the router stops on pins
-#                  without access more often than the retries allow, every
-#                  wire is destroyed and the whole design is routed from
-#                  the kept global routes, as 7_eco2.tcl does.
+#   route          every wire is destroyed; the nets that the steps touched
+#                  get new global routes and every other net keeps its
+#                  own; then a detailed route of every net, as 7_eco2.tcl
+#                  does (see the route step for run 024's route that kept
+#                  the untouched nets' wires)
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
@@ -445,8 +444,17 @@ dict for {name net} [signal_nets] {
   if {[dict exists $touched $name]} continue
   dict set kept $name [net_guides $net]
 }
-utl::info FLW 254 "[dict size $kept] nets keep their wires and global routes"
-utl::info FLW 255 "wires of [destroy_wires $touched] touched nets destroyed"
+utl::info FLW 254 "[dict size $kept] nets keep their global routes"
+
+# Every wire is destroyed, as in 7_eco2.tcl. Run 024 kept the wires of
+# every untouched net and routed the touched ones: its first two
+# iterations took as long as a whole route's (31 and 33 minutes at twelve
+# threads), and twice the router stopped in its third iteration at
+# DRT-1231 on the scan-enable pin of an untouched flop
+# (u_crossbar.u_dest_7.u_out_skid.skid_data[44]_reg/SE, then
+# u_drain.u_merge_2.u_out_skid.skid_data[57]_reg/SE), each retry costing
+# another hour, so that run was stopped.
+utl::info FLW 255 "wires of [destroy_wires [signal_nets]] nets destroyed"
 
 # A resized cell keeps the preferred access points that the last detailed
 # route gave its pins on the old master. The global router places a pin
@@ -469,8 +477,6 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Nets that keep their wires are left as they are; the global router
-# routes those without wires, the touched ones.
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/7_eco3.congestion.rpt
 
@@ -485,17 +491,7 @@ if {[dict size $unguided]} {
 set drc_file $build_dir/7_eco3.drc.rpt
 set route_log $build_dir/7_eco3.route.log
 file delete -force $route_log
-set incremental_attempts 8
-if {[catch {route_with_retries $drc_file $route_log $incremental_attempts} message]} {
-  # Only the retries running out falls back to the whole route; any other
-  # stop is an error.
-  if {![string match "*FLW-0216*" $message] && ![string match "*stopped at DRT-1231*" $message]} {
-    error $message
-  }
-  utl::warn FLW 257 "the incremental route stopped at DRT-1231 $incremental_attempts times; every wire is destroyed and the whole design routed from the kept global routes"
-  destroy_wires [signal_nets]
-  route_with_retries $drc_file $route_log 5
-}
+route_with_retries $drc_file $route_log 5
 if {![design_is_routed -verbose]} {
   write_db $build_dir/7_eco3.unrouted.odb
   utl::error FLW 258 "nets are left unrouted after the ECO (database in 7_eco3.unrouted.odb)"

@@ -277,8 +277,8 @@ top-eco2: $(TOP_BUILD)/7_eco2.odb
 
 # Third ECO round on the second one's wires (7_eco3.tcl): its parasitics,
 # the test modes' hold slack through every hold buffer, the repair steps
-# with the parasitics read ahead of the SDC, and a route of the touched
-# nets alone.
+# with the parasitics read ahead of the SDC, and a route that keeps every
+# untouched net's global routes, as the second round's does.
 TOP_ECO3_STEPS := extract slack_capture_fast slack_shift_fast $(TOP_ECO_REPAIR_STEPS)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/7_eco3.hash, \
