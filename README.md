@@ -29,12 +29,24 @@ bb4a3f5) and the second ECO round of commit b93825b, built to GDS with 0 router 
 Its whole recorded sign-off run (sign-off 1.6d, in `runs/signoff.csv`) is **SIGNOFF
 FAIL**: 24 checks pass, drc, routing, lvs, ir, power and levels among them; clocks fails
 only on a pending row that asked to be removed (its port skew now passes; the row is
-gone); slack (func setup at SS), electrical (5 slew pins), equiv and rtl are open.In the flow's timing of it (one session per mode and corner), hold is met in
+gone); slack (func setup at SS), electrical (5 slew pins), equiv and rtl were open.
+equiv and rtl now pass on its final netlist (`--only` runs, commit 2f5a3b1), with the
+slices' `scan_in` pins, which the top's scan stitching rewires, held at 0 under
+`[[inserted]]` as the scan enable is; their pending rows are gone. In the flow's timing of it (one session per mode and corner), hold is met in
 every mode at both corners (worst +1.4 ps at FF) and shift and capture setup by +28.8
-ps; func setup misses by 37.7 ps at SS on five input paths through hold buffers, whose
-budgets the two-corner repair session read from another reference than the one-corner
-sign-off view; five pins stay over the slew limit (worst 0.359 ns). The core clock spreads 81.7 ps through the hierarchy at SS, under the 100 ps limit. Hold buffers
+ps; func setup misses by 37.7 ps at SS on five input paths through hold buffers, which
+the ECO's hold repair added because its sessions read the SDC ahead of the extracted
+parasitics, so that the port budgets, which measure the clock tree, counted from a
+reference 21 ps late; five pins stay over the slew limit (worst 0.359 ns). The core clock spreads 81.7 ps through the hierarchy at SS, under the 100 ps limit. Hold buffers
 are 7.76% of the top's cell area, under the 8% cap.
+
+Run 024 ([runs/024-top-third-eco.rst](runs/024-top-third-eco.rst)), a third ECO round
+on run 023's wires with the parasitics read first, took func setup from -34.6 to +13.2 ps
+and the five slew pins under the limit in its repair steps (hold +5.1 ps), but its
+route, which kept the untouched nets' wires, stopped twice at DRT-1231 on untouched
+scan-enable pins and was stopped for time: no routed database carries it, and run 023's
+stays the top of record. The stage now routes the whole design from the kept global
+routes, as run 023 did.
 
 The second ECO round repairs on the first one's routed wires and routes again from the
 global routes that made them, so the repaired hold held within about 4 ps (run 022's
@@ -74,9 +86,9 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | +68.5 ps | run 018, 48089f3 |
-| Setup and hold, top, every mode and corner | met | run 023 final: hold met in every mode at every corner (sign-off; flow worst +1.4 ps at FF); setup met in shift and capture (+28.8 ps at SS, flow); func setup -37.7 ps at SS on 6 input endpoints through hold buffers (sign-off, TNS -145.3 ps; open). Run 022 final: setup -24.6 ps, hold -6.3 ps at FF (recorded sign-off run). Run 018: hold -21.0 ps | run 023, b93825b, sign-off and `8_report.tcl`; run 022, bb4a3f5; run 018 |
+| Setup and hold, top, every mode and corner | met | run 023 final: hold met in every mode at every corner (sign-off; flow worst +1.4 ps at FF); setup met in shift and capture (+28.8 ps at SS, flow); func setup -37.7 ps at SS on 6 input endpoints through hold buffers (sign-off, TNS -145.3 ps; open). Run 024's ECO func step (not routed): setup +13.2 ps, hold +5.1 ps. Run 022 final: setup -24.6 ps, hold -6.3 ps at FF (recorded sign-off run). Run 018: hold -21.0 ps | run 023, b93825b, sign-off and `8_report.tcl`; run 024, f0b7e96; run 022, bb4a3f5; run 018 |
 | Routing, top | 0 markers | run 023: 0 markers after the second ECO's route; sign-off routing passes (`--only routing`). Run 022: 0 markers in the flow, but sign-off routing and drc fail on one M4 spacing defect (a router patch 12 nm from a VSS grid via) | run 023, b93825b; run 022, bb4a3f5, recorded sign-off run |
-| Slew, top | Liberty's 0.32 ns | run 023 final: 5 pins over at SS, worst 0.359 ns (sign-off electrical; open). Run 022: 15 pins, 0.365 ns; run 021: 22 pins, 0.369 ns | run 023, b93825b, sign-off; run 022, bb4a3f5 |
+| Slew, top | Liberty's 0.32 ns | run 023 final: 5 pins over at SS, worst 0.359 ns (sign-off electrical; open). Run 024's ECO func step: 0 pins (not routed). Run 022: 15 pins, 0.365 ns; run 021: 22 pins, 0.369 ns | run 023, b93825b, sign-off; run 024, f0b7e96; run 022, bb4a3f5 |
 | Hold buffers, top | under 8% of cell area | 7.76% on run 023's final database (5,008 buffers; 199 taken out and 173 added by its ECO); run 022: 7.81% | run 023, b93825b, `make check-hold-buffers` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | run 023 final: core 81.7 ps at SS (705.2 to 786.9 ps) and 48.9 ps at FF, shift phases at most 69.7 ps: PASS. Run 022 final: core 111.1 ps at SS; run 018: 154.7 ps | run 023, b93825b, `make check-clock-skew`; run 022, bb4a3f5 |
 | SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
@@ -86,7 +98,7 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 023's final netlist (slice: 505, 0.20%) | run 023, b93825b, `make check-scan-shift` |
 | Flat timing through the hierarchy | met | run 023 final: func SS setup -68.3 ps (the input paths into slice 7), hold -7.9 ps at FF inside slice 2's input skid (sign-off at the slice pins: +1.4 ps), shift and capture hold -0.6 ps at FF; shift and capture SS setup -269.9 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 023, b93825b, `make check-flat-timing` |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 023's final database, recorded, SIGNOFF FAIL (24 pass; clocks fails on a pending row to remove, now removed; open slack, electrical, equiv, rtl). Run 022: SIGNOFF FAIL (routing, drc) | run 017, 21f4999; run 023, whole run at 8211061 + b93825b flow; run 022 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 023's final database, recorded, SIGNOFF FAIL (24 pass; clocks fails on a pending row to remove, now removed; open slack, electrical, equiv, rtl); equiv and rtl pass on it since in `--only` runs with the slices' scan_in pins held. Run 022: SIGNOFF FAIL (routing, drc) | run 017, 21f4999; run 023, whole run at 8211061 + b93825b flow; `--only equiv`, `--only rtl` at 2f5a3b1; run 022 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -144,35 +156,39 @@ ps), by two tree buffers at the root of column 3's register tree; the hold buffe
 after a second repair round (7.76%), by taking out buffers that no mode needs; the
 top's record row in `runs/signoff.csv` (run 022's whole run).
 
+Closed in run 024: equiv and rtl (both pass on run 023's final netlist with the slices'
+`scan_in` pins held at 0 under `[[inserted]]`; rtl rests 24 of its 22,297 compare
+points, the destination skids' home-field bits, on 20,000 random cycles, not on a
+proof), and the cause of run 023's func setup miss.
+
 Open, from run 023's final database unless named:
 - Func setup at SS: -37.7 ps on 6 input endpoints (`core_valid[28]` to `[31]` into
-  `u_slice_7`, `l2_ready` into the L2 skid's clock gate), each through hold buffers that
-  the ECO's func step added with both corners in one session, where the input budgets
-  count from another reference register than in the one-corner view of sign-off. Next:
-  repair func setup and hold in one-corner sessions, as the test modes already are.
+  `u_slice_7`, `l2_ready` into the L2 skid's clock gates), each through hold buffers that
+  the ECO's func step added while its SDC counted the port budgets from a reference 21
+  ps late (read ahead of the SPEF). Run 024's steps repair it (+13.2 ps), but their route
+  did not finish; next: `make top-eco3` with the whole route (about 2.6 hours), then the
+  final database and a whole recorded sign-off run.
 - Top slew: 5 pins over 0.32 ns at SS (worst 0.359 ns), INVx2 drivers of
-  `receive_flit` nets from crossbar destinations 0 and 4 into slices 0 and 4, whose
-  skids sit on the spine away from column 0; why the func step left these five is not
-  read.
+  `receive_flit` nets from crossbar destinations 0 and 4 into slices 0 and 4; run 024's
+  func step repaired them before its unfinished route.
+- Run 024's route that kept the untouched nets' wires stopped in its third iteration at
+  DRT-1231 on the scan-enable pins of untouched flops (twice); why those pins lose their
+  access points there was not read.
 - The clocks check after its pending row was removed: not run again (runs/023, 11).
 - Flat timing: in shift and capture, the reset path through a slice's reset-forced drain
   outputs misses into column 2 (run 022: -273.6 ps; run 021: -221.5 ps; per-phase bound
   of commit 78b6d68); sign-off does not see the path, since the slice's timing view,
   written with test_mode low, has no arc for it. Run 023: -269.9 ps; func -68.3 ps setup at SS and -7.9 ps hold at FF inside slices 7 and 2 on their input paths.
-- equiv and rtl ('tool:' rows, signoff 1.6d): the command cannot name the slice scan
-  inputs that the top's scan stitching rewires (tried again on run 022's final database:
-  `[[inserted]] ports: u_slice_*/scan_in* matches no port of the final netlist`); the
-  rtl check also leaves 24 destination-skid registers (home field bits) undecided, not
-  yet read further.
 - The flow's floorplan drop estimate (`scripts/ir_estimate.tcl`) still compares with the
   earlier 2.0% share in `flow/top/settings.tcl`, whose note on the ECO margin also
   describes the route step before run 022; at the locked 1.8% its VSS estimate (1.83%)
   would stop the flow, though sign-off's ir read 1.00% on run 018. Changing the setting
   rebuilds every top stage, so it waits for the next full top run.
 - The release run (`make signoff` from an empty build/), its record, and the top's
-  hand-off from a final database of this flow; the second ECO round is a stage of
-  `make` but has run only on run 022's database in `build/top_b`, not from an empty
-  build/.
+  hand-off from a final database of this flow; the second and third ECO rounds are
+  stages of `make` but have run only in `build/top_b` (the second on run 022's
+  database, the third's steps on run 023's), not from an empty build/, and the third
+  has not finished its route.
 The top's remaining mutant survivors are a bank clock inversion and a drain slot select:
 the first only moves a read that no later cycle repeats on the same bank, and the second
 only loads a beat register with the value it already holds, so no test from the ports
