@@ -187,6 +187,20 @@ Beside the route, on run 023's final database:
   The 24 points are run 023's undecided destination-skid home-field bits; sign-off now
   passes them on random simulation, not by proof.
 
+- The two shift IR variants that run 023 had stopped,
+  ``signoff run signoff/ir/sternway_rdu.<variant>.toml --only power,ir`` with its own
+  ``--out`` (``scripts/ir_summary.py``):
+
+  .. code-block:: text
+
+     sternway_rdu  shift  SS  drop/VDD  pass  0.38524 % (at most 1.8), 2.43 mV at u_slice_4 (74.152, 176.383)
+     sternway_rdu  shift  SS  drop/VSS  pass  0.36 % (at most 1.8), 2.27 mV at u_slice_3 (515, 51.64)
+     sternway_rdu  shift  FF  drop/VDD  pass  0.31857 % (at most 1.8), 2.45 mV at u_slice_4 (74.152, 176.383)
+     sternway_rdu  shift  FF  drop/VSS  pass  0.29727 % (at most 1.8), 2.29 mV at u_slice_3 (515, 51.64)
+
+  Power: shift SS 100.47 mW, shift FF 125.38 mW. With run 023's func variants, all four
+  of the top's variants pass on run 023's final database.
+
 6 Next
 ======
 

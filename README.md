@@ -92,7 +92,7 @@ are recorded in [runs/](runs/runs.rst).
 | Hold buffers, top | under 8% of cell area | 7.76% on run 023's final database (5,008 buffers; 199 taken out and 173 added by its ECO); run 022: 7.81% | run 023, b93825b, `make check-hold-buffers` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | run 023 final: core 81.7 ps at SS (705.2 to 786.9 ps) and 48.9 ps at FF, shift phases at most 69.7 ps: PASS. Run 022 final: core 111.1 ps at SS; run 018: 154.7 ps | run 023, b93825b, `make check-clock-skew`; run 022, bb4a3f5 |
 | SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
-| IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift variants not run on it. Run 018: shift SS 0.39% (100.7 mW), shift FF 0.32% (125.8 mW) | run 023, b93825b, `signoff/ir`; run 018 |
+| IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift SS 0.385%, 0.360% (100.5 mW); shift FF 0.319%, 0.297% (125.4 mW): all four pass | run 023, b93825b, `signoff/ir` (shift variants in run 024's record, at 01ff8c5) |
 | DRC, top | kit deck clean | run 023: drc passes (windows sampled by the command). Run 022: M4.S.1, 2 markers at one router patch | run 023, b93825b, recorded sign-off run; run 022 |
 | Clocks, top | port registers near the mean arrival, clock slew | run 023: every clocks item passes, port skew included (24 of 25 items; the 25th asked to remove the pending port-skew row, now removed). Run 022: 3 of 169 clk_core port registers away from the mean, 66.1 ps against 58.8 ps | run 023, b93825b, recorded sign-off run; run 022 |
 | Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 023's final netlist (slice: 505, 0.20%) | run 023, b93825b, `make check-scan-shift` |
