@@ -201,6 +201,10 @@ Beside the route, on run 023's final database:
   Power: shift SS 100.47 mW, shift FF 125.38 mW. With run 023's func variants, all four
   of the top's variants pass on run 023's final database.
 
+- ``signoff run signoff/sternway_rdu.toml --only clocks --out build/signoff/clocks-r023``,
+  after run 023's port-skew pending row was taken out: ``PASS clocks 24 of 24 items
+  passed, 3868 s``.
+
 6 Next
 ======
 

@@ -94,7 +94,7 @@ are recorded in [runs/](runs/runs.rst).
 | SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
 | IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift SS 0.385%, 0.360% (100.5 mW); shift FF 0.319%, 0.297% (125.4 mW): all four pass | run 023, b93825b, `signoff/ir` (shift variants in run 024's record, at 01ff8c5) |
 | DRC, top | kit deck clean | run 023: drc passes (windows sampled by the command). Run 022: M4.S.1, 2 markers at one router patch | run 023, b93825b, recorded sign-off run; run 022 |
-| Clocks, top | port registers near the mean arrival, clock slew | run 023: every clocks item passes, port skew included (24 of 25 items; the 25th asked to remove the pending port-skew row, now removed). Run 022: 3 of 169 clk_core port registers away from the mean, 66.1 ps against 58.8 ps | run 023, b93825b, recorded sign-off run; run 022 |
+| Clocks, top | port registers near the mean arrival, clock slew | run 023: clocks passes, 24 of 24 items (`--only clocks` at 6628873, after the pending port-skew row was removed; in the whole run 24 of 25, the 25th asking for that removal). Run 022: 3 of 169 clk_core port registers away from the mean, 66.1 ps against 58.8 ps | run 023, b93825b, recorded sign-off run; run 022 |
 | Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 023's final netlist (slice: 505, 0.20%) | run 023, b93825b, `make check-scan-shift` |
 | Flat timing through the hierarchy | met | run 023 final: func SS setup -68.3 ps (the input paths into slice 7), hold -7.9 ps at FF inside slice 2's input skid (sign-off at the slice pins: +1.4 ps), shift and capture hold -0.6 ps at FF; shift and capture SS setup -269.9 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 023, b93825b, `make check-flat-timing` |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
@@ -156,7 +156,8 @@ ps), by two tree buffers at the root of column 3's register tree; the hold buffe
 after a second repair round (7.76%), by taking out buffers that no mode needs; the
 top's record row in `runs/signoff.csv` (run 022's whole run).
 
-Closed in run 024: equiv and rtl (both pass on run 023's final netlist with the slices'
+Closed in run 024: the clocks check on run 023's final database (24 of 24 items, after
+its pending row was removed); equiv and rtl (both pass on run 023's final netlist with the slices'
 `scan_in` pins held at 0 under `[[inserted]]`; rtl rests 24 of its 22,297 compare
 points, the destination skids' home-field bits, on 20,000 random cycles, not on a
 proof), and the cause of run 023's func setup miss.
@@ -174,7 +175,6 @@ Open, from run 023's final database unless named:
 - Run 024's route that kept the untouched nets' wires stopped in its third iteration at
   DRT-1231 on the scan-enable pins of untouched flops (twice); why those pins lose their
   access points there was not read.
-- The clocks check after its pending row was removed: not run again (runs/023, 11).
 - Flat timing: in shift and capture, the reset path through a slice's reset-forced drain
   outputs misses into column 2 (run 022: -273.6 ps; run 021: -221.5 ps; per-phase bound
   of commit 78b6d68); sign-off does not see the path, since the slice's timing view,
