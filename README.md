@@ -29,7 +29,7 @@ bb4a3f5) and the second ECO round of commit b93825b, built to GDS with 0 router 
 Its whole recorded sign-off run (sign-off 1.6d, in `runs/signoff.csv`) is **SIGNOFF
 FAIL**: 24 checks pass, drc, routing, lvs, ir, power and levels among them; clocks fails
 only on a pending row that asked to be removed (its port skew now passes; the row is
-gone); slack (func setup at SS), electrical (5 slew pins), equiv and rtl were open.
+gone, and `--only clocks` then passed, 24 of 24); slack (func setup at SS), electrical (5 slew pins), equiv and rtl were open.
 equiv and rtl now pass on its final netlist (`--only` runs, commit 2f5a3b1), with the
 slices' `scan_in` pins, which the top's scan stitching rewires, held at 0 under
 `[[inserted]]` as the scan enable is; their pending rows are gone. In the flow's timing of it (one session per mode and corner), hold is met in
