@@ -23,12 +23,12 @@ include flow/slice/slice.mk
 # Function checks of both levels, the slice flow through placement with its
 # floorplan check and early sign-off, the top's early sign-off on its
 # synthesized netlist, the four-state reset check and the latency monitors.
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early ci-latency
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early ci-latency ci-guards
 
 # The five parts are independent and run side by side; the flow part runs
 # its slice placement before the top's early check, which reads it.
 ci:
-	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-flow ci-xcheck ci-latency
+	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-flow ci-xcheck ci-latency ci-guards
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,coverage,mutants \
@@ -57,6 +57,11 @@ ci-xcheck:
 # bench, measured inside the slices, which sign-off's bench may not reach.
 ci-latency:
 	tb/run_latency.sh
+
+# The third ECO's path reader must stop on a setup report that it cannot
+# read or that lists no path while setup misses (stand-ins for the timer).
+ci-guards:
+	tclsh tests/cases/eco3_guard_fault.tcl
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents

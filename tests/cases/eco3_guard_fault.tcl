@@ -1,0 +1,103 @@
+# ============================================================================
+# eco3_guard_fault.tcl : bad timer reports for the third ECO's path reader
+# ============================================================================
+# tclsh tests/cases/eco3_guard_fault.tcl  (ECO3_TCL names another copy of the stage)
+#
+# Takes remove_setup_hold_buffers from flow/top/7_eco3.tcl as it stands and
+# runs it on stand-ins for the timer, each of which gives a bad report:
+#   empty      setup misses the margin, but the report lists no path
+#   unparsed   a path whose slack line is cut off
+# Each case must stop the procedure with its own error (FLW 264, FLW 263).
+# A good report with no hold buffer on its path is the control: it must
+# pass and take no buffer out. Exits 1 if any case does not behave so.
+
+set source_file [file join [file dirname [info script]] .. .. flow top 7_eco3.tcl]
+if {[info exists ::env(ECO3_TCL)]} {
+  set source_file $::env(ECO3_TCL)
+}
+set handle [open $source_file r]
+set text [read $handle]
+close $handle
+set start [string first "proc remove_setup_hold_buffers " $text]
+if {$start < 0} {
+  puts "eco3_guard_fault: remove_setup_hold_buffers not found in $source_file"
+  exit 1
+}
+set definition ""
+foreach line [split [string range $text $start end] "\n"] {
+  append definition $line "\n"
+  if {[info complete $definition]} break
+}
+if {![info complete $definition]} {
+  puts "eco3_guard_fault: incomplete definition of remove_setup_hold_buffers"
+  exit 1
+}
+eval $definition
+
+# Stand-ins for the timer and the logger
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0
+set build_dir [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+  eco3_guard_fault.[pid]]
+file mkdir $build_dir
+namespace eval utl {}
+proc utl::error {tool id message} {
+  ::error [format "%s-%04d %s" $tool $id $message]
+}
+proc utl::info {tool id message} {}
+proc test_mode_hold_slacks {} { return {} }
+proc hold_buffer_count {} { return 0 }
+proc remove_buffers {args} { error "remove_buffers called with $args" }
+set ::report_text ""
+set ::worst {0.0 0.0}
+proc worst_slacks {} { return $::worst }
+proc with_output_to_variable {name command} {
+  upvar 1 $name value
+  set value $::report_text
+}
+
+set good_path {Startpoint: core_valid[30] (input port clocked by clk_core)
+Endpoint: u_slice_7/core_valid[2] (rising edge-triggered flip-flop clocked by clk_core)
+Path Group: clk_core
+Path Type: max
+
+   Delay     Time   Description
+---------------------------------------------------------
+  807.50   807.50   data arrival time
+---------------------------------------------------------
+            2.10   slack (MET)
+}
+set cut_path {Startpoint: core_valid[30] (input port clocked by clk_core)
+Endpoint: u_slice_7/core_valid[2] (rising edge-triggered flip-flop clocked by clk_core)
+Path Group: clk_core
+   Delay     Time   Description
+  807.50   807.50   data arrival
+}
+
+set failures 0
+proc expect {label report worst pattern} {
+  set ::report_text $report
+  set ::worst $worst
+  set failed [catch {remove_setup_hold_buffers} message]
+  if {$pattern eq ""} {
+    set ok [expr {!$failed}]
+  } else {
+    set ok [expr {$failed && [string match $pattern $message]}]
+  }
+  puts [format "%-9s %s  (%s)" $label [expr {$ok ? "as expected" : "NOT AS EXPECTED"}] \
+    [expr {$failed ? $message : "passed"}]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+expect empty    ""          {-12.0 3.0} "FLW-0264 *"
+expect unparsed $cut_path   {-12.0 3.0} "FLW-0263 *"
+expect control  $good_path  {2.1 3.0}   ""
+
+file delete -force $build_dir
+if {$failures} {
+  puts "eco3_guard_fault: $failures case(s) not as expected"
+  exit 1
+}
+puts "eco3_guard_fault: every case as expected"
