@@ -41,7 +41,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-test-hold top-groute top-route top-eco top-eco2 top-eco3 top-final top-reports top-gds top-image top-early top-clean
+        top-test-hold top-groute top-route top-eco top-eco2 top-eco3 top-vt top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -303,11 +303,56 @@ $(TOP_BUILD)/7_eco3.odb: $(TOP_BUILD)/7_eco3.hash
 
 top-eco3: $(TOP_BUILD)/7_eco3.odb
 
+# Threshold-voltage ECO on the third round's routed database (7_vt.tcl):
+# flavor swaps that change no wire mend what setup and hold the route
+# left under the margins. The six slack sessions run three at a time.
+TOP_VT_SLACK_STEPS := slack_func_slow slack_capture_slow slack_shift_slow \
+  slack_func_fast slack_capture_fast slack_shift_fast
+TOP_VT_STEPS := setup_func setup_capture setup_shift hold_func hold_capture hold_shift finish
+
+$(eval $(call content_stamp,$(TOP_BUILD)/7_vt.hash, \
+  $(TOP_BUILD)/7_eco3.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
+  flow/top/7_vt.tcl flow/top/eco.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS)))
+
+$(TOP_BUILD)/7_vt.odb: $(TOP_BUILD)/7_vt.hash
+	@mkdir -p $(TOP_LOGS)
+	$(call run_logged,$(TOP_LOGS)/7_vt_extract.log,$(TOP_ENV) ECO_STEP=extract \
+	  $(OPENROAD) -no_init -exit flow/top/7_vt.tcl)
+	@set -- $(TOP_VT_SLACK_STEPS); \
+	while [ $$# -gt 0 ]; do \
+	  pids=""; batch=""; \
+	  for step in $$1 $$2 $$3; do \
+	    log=$(TOP_LOGS)/7_vt_$$step.log; batch="$$batch $$step"; \
+	    echo "run  ECO_STEP=$$step flow/top/7_vt.tcl  > $$log"; \
+	    $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_vt.tcl > $$log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  if [ $$failed -ne 0 ]; then \
+	    for step in $$batch; do tail -n 5 $(TOP_LOGS)/7_vt_$$step.log; done; \
+	    echo "failed: a slack step of 7_vt.tcl"; exit 1; \
+	  fi; \
+	  shift 3; \
+	done
+	@for step in $(TOP_VT_STEPS); do \
+	  log=$(TOP_LOGS)/7_vt_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_vt.tcl  > $$log"; \
+	  start=$$(date +%s); \
+	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_vt.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  grep -h "FLW-0280\|FLW-0277\|FLW-0281" $$log || true; \
+	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
+	done
+
+top-vt: $(TOP_BUILD)/7_vt.odb
+
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_eco3.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_vt.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
