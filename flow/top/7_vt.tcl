@@ -13,6 +13,10 @@
 #   extract                parasitics of the source database
 #   slack_<mode>_<corner>  setup and hold slack of every cell output pin,
 #                          for func, capture and shift at SS and FF
+#   slew                   at SS in func: each driver of a pin over its
+#                          slew limit gets faster flavors until the pin is
+#                          under the limit less the margin, where every
+#                          mode's FF hold slack at it keeps the hold margin
 #   setup_<mode>           at SS: faster flavors on paths under the setup
 #                          margin, guarded by the FF hold slack files
 #   hold_<mode>            at FF: slower flavors on paths under the hold
@@ -349,6 +353,103 @@ if {[regexp {^(setup|hold)_([a-z]+)$} $step -> kind mode]} {
     write_db $build_dir/7_vt.$step.odb
     set_current_db $build_dir/7_vt.$step.odb
     write_swaps $swaps
+  }
+  exit
+}
+
+# ===========================================================================
+# Slew
+# ===========================================================================
+# Run 025's route left one pin over the 0.32 ns limit at SS (_28799_/Y, an
+# INVx2 that drives receive_flit[371] 156 um to u_slice_4): a faster flavor
+# of the driver drives the same wire harder.
+# The pins over their slew limit with their limits, read from the violator
+# report; a line that is not understood, or a count that differs from the
+# timer's, stops the step.
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name limit]} {
+      utl::error FLW 284 "unparsed slew report line: $line"
+    }
+    lappend pins $name $limit
+  }
+  if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
+    utl::error FLW 290 "the slew report lists [expr {[llength $pins] / 2}] pins, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+if {$step eq "slew"} {
+  set slew_margin 0.05
+  set swaps [read_swaps]
+  set guards {}
+  foreach guard_mode $modes {
+    dict set guards $guard_mode [lindex [read_slack_file $guard_mode fast] 2]
+  }
+  read_top_corner slow
+  read_db [current_db]
+  set_top_parasitics
+  read_timing func slow
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} {
+    utl::info FLW 285 "slew: no pin over its slew limit"
+    exit
+  }
+  set violators [slew_violators]
+  utl::info FLW 286 "slew: $count pins over their slew limit"
+  set changed 0
+  foreach {pin_name limit} $violators {
+    set pin [get_pins $pin_name]
+    set inst [get_cells -of_objects $pin]
+    set inst_name [get_full_name $inst]
+    set before [get_property $pin slew_max]
+    set start_cell [get_property $inst ref_name]
+    set cell $start_cell
+    while {[get_property $pin slew_max] > (1.0 - $slew_margin) * $limit} {
+      if {[regexp $clock_cells $cell]} break
+      set to [twin $cell faster]
+      if {$to eq "" || [get_lib_cells -quiet */$to] eq ""} break
+      set slack_before [slack_value [get_property $pin slack_max]]
+      replace_cell $inst [get_lib_cells */$to]
+      set gain [expr {[slack_value [get_property $pin slack_max]] - $slack_before}]
+      set cost [expr {max($gain, 0.0)}]
+      set guard_ok 1
+      foreach guard_mode $modes {
+        set pin_guards [dict get $guards $guard_mode]
+        set base [expr {[dict exists $pin_guards $pin_name]
+          ? [slack_value [lindex [dict get $pin_guards $pin_name] 1]] : 1e9}]
+        if {$base - $cost < $eco_hold_margin} {
+          set guard_ok 0
+        }
+      }
+      if {!$guard_ok} {
+        replace_cell $inst [get_lib_cells */$cell]
+        break
+      }
+      set cell $to
+    }
+    if {$cell ne $start_cell} {
+      lappend swaps [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $step $inst_name $start_cell $cell \
+        $pin_name [expr {$before - [get_property $pin slew_max]}] 0.0]
+      incr changed
+    }
+    utl::info FLW 287 [format "slew: %s %s to %s, %.1f to %.1f ps (limit %.1f ps)" $pin_name \
+      $start_cell $cell $before [get_property $pin slew_max] $limit]
+  }
+  set count [sta::max_slew_violation_count]
+  utl::info FLW 288 "slew: $changed drivers swapped; $count pins over their slew limit"
+  if {$changed} {
+    write_db $build_dir/7_vt.$step.odb
+    set_current_db $build_dir/7_vt.$step.odb
+    write_swaps $swaps
+  }
+  if {$count} {
+    utl::error FLW 289 "slew: $count pins stay over their slew limit"
   }
   exit
 }

@@ -308,7 +308,7 @@ top-eco3: $(TOP_BUILD)/7_eco3.odb
 # left under the margins. The six slack sessions run three at a time.
 TOP_VT_SLACK_STEPS := slack_func_slow slack_capture_slow slack_shift_slow \
   slack_func_fast slack_capture_fast slack_shift_fast
-TOP_VT_STEPS := setup_func setup_capture setup_shift hold_func hold_capture hold_shift finish
+TOP_VT_STEPS := slew setup_func setup_capture setup_shift hold_func hold_capture hold_shift finish
 
 $(eval $(call content_stamp,$(TOP_BUILD)/7_vt.hash, \
   $(TOP_BUILD)/7_eco3.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
