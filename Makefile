@@ -58,10 +58,12 @@ ci-xcheck:
 ci-latency:
 	tb/run_latency.sh
 
-# The third ECO's path reader must stop on a setup report that it cannot
-# read or that lists no path while setup misses (stand-ins for the timer).
+# The ECO stages' report readers (third ECO round, threshold-voltage ECO)
+# must stop on a timing or slew report that they cannot read, or that
+# lists no path while setup misses (stand-ins for the timer).
 ci-guards:
 	tclsh tests/cases/eco3_guard_fault.tcl
+	tclsh tests/cases/vt_guard_fault.tcl
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents

@@ -211,7 +211,7 @@ package `rumur`, which it installs when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors and the third ECO's report-reader guards (`tests/cases/eco3_guard_fault.tcl`), side by side (about 10 minutes) |
+| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors and the ECO stages' report-reader guards (`tests/cases/eco3_guard_fault.tcl`, `tests/cases/vt_guard_fault.tcl`), side by side (about 10 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports |
