@@ -53,9 +53,9 @@ fix.
        (``--only timing,logic``), meets setup in every mode at every corner, the
        ``axi_`` ports included, and misses hold by at most 8.5 ps, at no ``axi_`` port
        (one path, -0.6 ps in shift and capture at FF, starts at the AXI register
-       ``l2_base[24]``). The row stays open until a whole sign-off run of the top passes
-       slack.
-       Due in the first full pass, since sign-off timing needs the routed top.
+       ``l2_base[24]``). Run 025's whole recorded sign-off run of the top (SIGNOFF PASS)
+       passes slack, 45 of 45 items, in every mode and corner, the ``axi_`` ports
+       included (setup +12.2 ps, hold +4.3 ps): closed.
    * - R4
      - The AXI registers had no test clock, so they could not shift.
      - high

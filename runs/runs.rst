@@ -304,3 +304,14 @@ check (run 020).
      - . (route stopped)
      - .
      - ``024-top-third-eco.rst``
+   * - 025
+     - top
+     - 95d8b5a
+     - third ECO of run 024 routed (whole design from the kept global routes, 0 markers, 148.5 min), then a threshold-voltage ECO stage that changes no wire (one slew pin: INVx2 to LVT, 343.7 to 280.4 ps; two scan flops to RVT for hold); whole recorded sign-off run: SIGNOFF PASS (29 checks; all four IR variants pass); flat timing (own check) still fails
+     - +12.2 (func SS, flow and sign-off)
+     - 0.0
+     - +4.3 (func FF, flow)
+     - 0 (ECO global route)
+     - 0 (ECO route); sign-off routing and drc pass
+     - .
+     - ``025-top-third-eco-routed.rst``

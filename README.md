@@ -8,7 +8,7 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top (run 023's final database): eight slices in two rows with the north row
+The picture shows the routed top (run 025's final database): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. It holds the slice of run
 017, shown below with the notch at the south-east corner and the four banks north of it.
@@ -17,53 +17,43 @@ with its fill) in the spine between the rows and the channels. It holds the slic
 
 ## Targets and results
 
-The design is **not signed off**. The slice is: its whole `signoff` run on run 017
-(commit 962cd43), repeated on its GDS as the flow now streams it, is **SIGNOFF PASS**
-with 28 checks passed and none failed, and is recorded in `runs/signoff.csv`. Its four IR
-variants pass the slice's 0.6% share (worst 0.406%, func FF).
+Both levels are signed off by the `signoff` command. The top's whole recorded sign-off run on run 025's final database is **SIGNOFF PASS** (sign-off 1.6d, 29 checks passed and none failed, at commit 4c07c6e, recorded in `runs/signoff.csv`), and all four of its IR variants pass the top's 1.8% share. The project's own flat timing check still fails (open, below: a test-mode reset path that the slice's timing view does not carry, and hold inside two slices), and the release run from an empty `build/` has not been made.
 
-The top of record is run 023's final database
-([runs/023-top-second-eco.rst](runs/023-top-second-eco.rst)): run 021's routed top
-(flow of commit 11da198, on run 017's slice) through the first ECO of run 022 (commit
-bb4a3f5) and the second ECO round of commit b93825b, built to GDS with 0 router markers.
-Its whole recorded sign-off run (sign-off 1.6d, in `runs/signoff.csv`) is **SIGNOFF
-FAIL**: 24 checks pass, drc, routing, lvs, ir, power and levels among them; clocks fails
-only on a pending row that asked to be removed (its port skew now passes; the row is
-gone, and `--only clocks` then passed, 24 of 24); slack (func setup at SS), electrical (5 slew pins), equiv and rtl were open.
-equiv and rtl now pass on its final netlist (`--only` runs, commit 2f5a3b1), with the
-slices' `scan_in` pins, which the top's scan stitching rewires, held at 0 under
-`[[inserted]]` as the scan enable is; their pending rows are gone. In the flow's timing of it (one session per mode and corner), hold is met in
-every mode at both corners (worst +1.4 ps at FF) and shift and capture setup by +28.8
-ps; func setup misses by 37.7 ps at SS on five input paths through hold buffers, which
-the ECO's hold repair added because its sessions read the SDC ahead of the extracted
-parasitics, so that the port budgets, which measure the clock tree, counted from a
-reference 21 ps late; five pins stay over the slew limit (worst 0.359 ns). The core clock spreads 81.7 ps through the hierarchy at SS, under the 100 ps limit. Hold buffers
-are 7.76% of the top's cell area, under the 8% cap.
+The slice's whole `signoff` run on run 017 (commit 962cd43), repeated on its GDS as the
+flow now streams it, is **SIGNOFF PASS** with 28 checks passed and none failed, and is
+recorded in `runs/signoff.csv`. Its four IR variants pass the slice's 0.6% share (worst
+0.406%, func FF).
 
-Run 024 ([runs/024-top-third-eco.rst](runs/024-top-third-eco.rst)), a third ECO round
-on run 023's wires with the parasitics read first, took func setup from -34.6 to +13.2 ps
-and the five slew pins under the limit in its repair steps (hold +5.1 ps), but its
-route, which kept the untouched nets' wires, stopped twice at DRT-1231 on untouched
-scan-enable pins and was stopped for time: no routed database carries it, and run 023's
-stays the top of record. The stage now routes the whole design from the kept global
-routes, as run 023 did.
+The top of record is run 025's final database
+([runs/025-top-third-eco-routed.rst](runs/025-top-third-eco-routed.rst)): run 021's
+routed top (flow of commit 11da198, on run 017's slice) through the ECO rounds of runs
+022 (commit bb4a3f5) and 023 (b93825b), the third ECO round of commit f0b7e96 with its
+whole route from the kept global routes (ba33349), and the threshold-voltage ECO of
+commit 95d8b5a, built to GDS with 0 router markers. In the flow's timing of it (one
+session per mode and corner, `8_report.tcl`), setup is met by +12.2 ps (func SS) and
++28.6 ps (shift and capture SS), hold by +4.3 ps (func FF) and at least +5.3 ps in the
+test modes, with no pin over the slew limit. The third ECO round reads the parasitics
+ahead of the mode's SDC, since the SDC's port budgets measure the clock tree: read the
+other way round, as runs 022 and 023 did, the core ports' reference came 21 ps late and
+hold repair put buffers on input paths that then missed setup (run 023: -37.7 ps). Its
+route moved setup by 1.0 ps and hold by 0.8 ps. The threshold-voltage ECO swaps cells
+between flavors that share one layout, so it changes no wire: on run 025 it took the one
+pin that the route left over the slew limit (343.7 ps, an INVx2 driving a 156 um crossbar
+wire into slice 4) to 280.4 ps as LVT, and two scan flops to RVT for hold. The core clock
+spreads 83.3 ps through the hierarchy at SS (50.3 ps at FF), under the 100 ps limit. Hold buffers are 7.81% of the top's
+cell area, under the 8% cap.
 
-The second ECO round repairs on the first one's routed wires and routes again from the
-global routes that made them, so the repaired hold held within about 4 ps (run 022's
-whole new global route moved it by up to 16 ps). Before its repair steps it delays
-column 3's register tree by two tree buffers, where every earliest core register sat
-(675.9 to 741.8 ps at SS, against 712.5 to 787.0 ps for all others), and takes out 199
-hold buffers that kept at least 40 ps of hold slack in every mode, which left room under
-the cap for the 173 that its repair added at a 5 ps margin.
+The route of the third round keeps no wire: it destroys every wire and routes the whole
+design from the global routes, 148.5 minutes of detailed route on twelve threads. Run
+024's attempt to keep the untouched nets' wires stopped twice at DRT-1231 on untouched
+scan-enable pins ([runs/024-top-third-eco.rst](runs/024-top-third-eco.rst)); why the
+router loses those pins' access points there was not read. Small misses after a route
+now go to the threshold-voltage ECO, which needs no route.
 
-Run 022's final database (the first ECO with a whole new route) was judged by a whole
-recorded sign-off run: **SIGNOFF FAIL**, routing and drc failing on one M4 spacing defect
-(a router patch of `net10259` 12 nm from a VSS grid via, gone in run 023: sign-off's
-routing check passes on it), and slack, electrical, clocks, equiv and rtl open
-([runs/022-top-eco-whole-route.rst](runs/022-top-eco-whole-route.rst), section 8). Runs
-018 to 021 are summarized in [runs/](runs/runs.rst): run 018 was the last top judged
-whole before it (SIGNOFF FAIL), run 020 tried column segments for the tree (overflow),
-and run 021 routed the top that the ECO rounds start from.
+Run 023's final database was judged by a whole recorded sign-off run: **SIGNOFF FAIL**
+(24 pass; slack, electrical, equiv, rtl and clocks open then), and run 022's too
+(routing and drc failing on one M4 spacing defect, gone since). Runs 018 to 024 are
+summarized in [runs/](runs/runs.rst).
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -86,19 +76,19 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 017, 962cd43, own check |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 009, 627af95 |
 | Placed WNS, top | at least -59 ps | +68.5 ps | run 018, 48089f3 |
-| Setup and hold, top, every mode and corner | met | run 023 final: hold met in every mode at every corner (sign-off; flow worst +1.4 ps at FF); setup met in shift and capture (+28.8 ps at SS, flow); func setup -37.7 ps at SS on 6 input endpoints through hold buffers (sign-off, TNS -145.3 ps; open). Run 024's ECO func step (not routed): setup +13.2 ps, hold +5.1 ps. Run 022 final: setup -24.6 ps, hold -6.3 ps at FF (recorded sign-off run). Run 018: hold -21.0 ps | run 023, b93825b, sign-off and `8_report.tcl`; run 024, f0b7e96; run 022, bb4a3f5; run 018 |
-| Routing, top | 0 markers | run 023: 0 markers after the second ECO's route; sign-off routing passes (`--only routing`). Run 022: 0 markers in the flow, but sign-off routing and drc fail on one M4 spacing defect (a router patch 12 nm from a VSS grid via) | run 023, b93825b; run 022, bb4a3f5, recorded sign-off run |
-| Slew, top | Liberty's 0.32 ns | run 023 final: 5 pins over at SS, worst 0.359 ns (sign-off electrical; open). Run 024's ECO func step: 0 pins (not routed). Run 022: 15 pins, 0.365 ns; run 021: 22 pins, 0.369 ns | run 023, b93825b, sign-off; run 024, f0b7e96; run 022, bb4a3f5 |
-| Hold buffers, top | under 8% of cell area | 7.76% on run 023's final database (5,008 buffers; 199 taken out and 173 added by its ECO); run 022: 7.81% | run 023, b93825b, `make check-hold-buffers` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | run 023 final: core 81.7 ps at SS (705.2 to 786.9 ps) and 48.9 ps at FF, shift phases at most 69.7 ps: PASS. Run 022 final: core 111.1 ps at SS; run 018: 154.7 ps | run 023, b93825b, `make check-clock-skew`; run 022, bb4a3f5 |
-| SLVT share, top | at most 28% | 0.02% on run 023's final database (8 of 32,667 cells) | run 023, b93825b, `make check-vt-share` |
-| IR drop and power, top | 1.8% share at 1x load | run 023, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift SS 0.385%, 0.360% (100.5 mW); shift FF 0.319%, 0.297% (125.4 mW): all four pass | run 023, b93825b, `signoff/ir` (shift variants in run 024's record, at 01ff8c5) |
-| DRC, top | kit deck clean | run 023: drc passes (windows sampled by the command). Run 022: M4.S.1, 2 markers at one router patch | run 023, b93825b, recorded sign-off run; run 022 |
-| Clocks, top | port registers near the mean arrival, clock slew | run 023: clocks passes, 24 of 24 items (`--only clocks` at 6628873, after the pending port-skew row was removed; in the whole run 24 of 25, the 25th asking for that removal). Run 022: 3 of 169 clk_core port registers away from the mean, 66.1 ps against 58.8 ps | run 023, b93825b, recorded sign-off run; run 022 |
-| Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 023's final netlist (slice: 505, 0.20%) | run 023, b93825b, `make check-scan-shift` |
-| Flat timing through the hierarchy | met | run 023 final: func SS setup -68.3 ps (the input paths into slice 7), hold -7.9 ps at FF inside slice 2's input skid (sign-off at the slice pins: +1.4 ps), shift and capture hold -0.6 ps at FF; shift and capture SS setup -269.9 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 023, b93825b, `make check-flat-timing` |
+| Setup and hold, top, every mode and corner | met | run 025 final: setup +12.2 ps (func SS), +28.6 ps (shift and capture SS); hold +4.3 ps (func FF), +5.3 ps (capture FF), +5.5 ps (shift FF), at least +13.8 ps at SS; TNS 0 everywhere (`8_report.tcl`, one session a mode and corner); sign-off slack: PASS, 45 of 45 items. Run 023 final: func setup -37.7 ps (recorded sign-off run). Run 018: hold -21.0 ps | run 025, 95d8b5a, `8_report.tcl` and sign-off; run 023, b93825b; run 018 |
+| Routing, top | 0 markers | run 025: 0 markers after the third ECO's whole route from the kept global routes (148.5 min on 12 threads); sign-off routing: PASS, 6 of 6 items. Run 022: sign-off routing and drc failed on one M4 spacing defect | run 025, ba33349; run 022, bb4a3f5 |
+| Slew, top | Liberty's 0.32 ns | run 025 final: 0 pins over at SS in every mode (`8_report.tcl`); the route had left one (343.7 ps at `_28799_/Y`, an INVx2 on a 156 um crossbar wire), which the threshold-voltage ECO's slew step took to 280.4 ps as LVT; sign-off electrical: PASS, 19 of 19 items. Run 023: 5 pins, 0.359 ns; run 022: 15 pins | run 025, 95d8b5a; run 023, b93825b; run 022, bb4a3f5 |
+| Hold buffers, top | under 8% of cell area | 7.81% on run 025's final database (5,039 buffers); run 023: 7.76% | run 025, 95d8b5a, `make check-hold-buffers` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | run 025 final: core 83.3 ps at SS (705.0 to 788.3 ps) and 50.3 ps at FF, shift phases at most 70.5 ps: PASS. Run 023: core 81.7 ps at SS; run 018: 154.7 ps | run 025, 95d8b5a, `make check-clock-skew`; run 023, b93825b |
+| SLVT share, top | at most 28% | 0.03% on run 025's final database (11 of 32,703 cells; RVT 24,580, LVT 8,112) | run 025, 95d8b5a, `make check-vt-share` |
+| IR drop and power, top | 1.8% share at 1x load | run 025, with each slice's power from its own runs: func SS 1.001% VDD, 0.937% VSS (262.0 mW); func FF 0.837%, 0.783% (331.2 mW); shift SS 0.385%, 0.360% (100.5 mW); shift FF 0.319%, 0.297% (125.4 mW): all four pass. Sign-off power and ir in the whole run: both pass (287.9 mW at the default load) | run 025, 95d8b5a, `signoff/ir` |
+| DRC, top | kit deck clean | run 025: drc passes, 3 of 3 items (windows sampled by the command), in the whole run. Run 022: M4.S.1, 2 markers at one router patch | run 025, 95d8b5a, recorded sign-off run; run 022 |
+| Clocks, top | port registers near the mean arrival, clock slew | run 025: clocks passes, 24 of 24 items, in the whole run. Run 022: 3 of 169 clk_core port registers away from the mean | run 025, 95d8b5a, recorded sign-off run; run 022 |
+| Scan chains, top | 8, shift through every chain | 8 chains, at most 4,734 flops, balance 0.25%, shift simulation passes on run 025's final netlist (slice: 505, 0.20%) | run 025, 95d8b5a, `make check-scan-shift` |
+| Flat timing through the hierarchy | met | run 025 final: func SS setup -18.9 ps on a slice input path (run 023: -68.3 ps; sign-off at the slice pins: +12.2 ps), hold -6.2 ps at FF inside slice 2's input skid, shift and capture hold -0.9 ps at FF inside slice 7; shift and capture SS setup -274.6 ps into column 2 on the reset path through a slice's reset-forced outputs (open) | run 025, 95d8b5a, `make check-flat-timing` |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 38e5197 |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 023's final database, recorded, SIGNOFF FAIL (24 pass; clocks fails on a pending row to remove, now removed; open slack, electrical, equiv, rtl); equiv and rtl pass on it since in `--only` runs with the slices' scan_in pins held. Run 022: SIGNOFF FAIL (routing, drc) | run 017, 21f4999; run 023, whole run at 8211061 + b93825b flow; `--only equiv`, `--only rtl` at 2f5a3b1; run 022 |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice PASS, recorded (run 017, GDS as streamed now); top: run 025's final database, recorded, **SIGNOFF PASS** (29 passed, none failed). Run 023: SIGNOFF FAIL (slack, electrical, equiv, rtl, clocks) | run 017, 21f4999; run 025, whole run at 4c07c6e + 95d8b5a flow; run 023, SIGNOFF FAIL |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.8 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
@@ -162,33 +152,34 @@ its pending row was removed); equiv and rtl (both pass on run 023's final netlis
 points, the destination skids' home-field bits, on 20,000 random cycles, not on a
 proof), and the cause of run 023's func setup miss.
 
-Open, from run 023's final database unless named:
-- Func setup at SS: -37.7 ps on 6 input endpoints (`core_valid[28]` to `[31]` into
-  `u_slice_7`, `l2_ready` into the L2 skid's clock gates), each through hold buffers that
-  the ECO's func step added while its SDC counted the port budgets from a reference 21
-  ps late (read ahead of the SPEF). Run 024's steps repair it (+13.2 ps), but their route
-  did not finish; next: `make top-eco3` with the whole route (about 2.6 hours), then the
-  final database and a whole recorded sign-off run.
-- Top slew: 5 pins over 0.32 ns at SS (worst 0.359 ns), INVx2 drivers of
-  `receive_flit` nets from crossbar destinations 0 and 4 into slices 0 and 4; run 024's
-  func step repaired them before its unfinished route.
-- Run 024's route that kept the untouched nets' wires stopped in its third iteration at
-  DRT-1231 on the scan-enable pins of untouched flops (twice); why those pins lose their
-  access points there was not read.
-- Flat timing: in shift and capture, the reset path through a slice's reset-forced drain
-  outputs misses into column 2 (run 022: -273.6 ps; run 021: -221.5 ps; per-phase bound
-  of commit 78b6d68); sign-off does not see the path, since the slice's timing view,
-  written with test_mode low, has no arc for it. Run 023: -269.9 ps; func -68.3 ps setup at SS and -7.9 ps hold at FF inside slices 7 and 2 on their input paths.
+Closed in run 025: the third ECO round's route (the whole design from the kept global
+routes, 0 markers) and with it the top's func setup at SS (+12.2 ps) and hold in every
+mode (at least +4.3 ps, FF); the top's slew (0 pins, by the threshold-voltage ECO's slew
+step); the FLW-0264 guard and the new stage's report readers, each seen to fail on a bad
+report (`make ci-guards`); the top's whole recorded sign-off run, **SIGNOFF PASS** (29 checks, slack, electrical, clocks, equiv, rtl, routing, drc, lvs, power and ir among them), and all four top IR variants on run 025's final database; review row R3.
+
+Open, from run 025's final database unless named:
+- Flat timing (`make check-flat-timing`): in shift and capture, the reset path through a
+  slice's reset-forced drain outputs misses into column 2 by 274.6 ps at SS (run 023:
+  -269.9 ps); sign-off does not see the path, since the slice's timing view, written with
+  test_mode low, has no arc for it. Func SS setup -18.9 ps on a slice input path (sign-off
+  at the slice pins: +12.2 ps), hold -6.2 ps at FF inside slice 2's input skid and -0.9 ps
+  in shift and capture inside slice 7 (sign-off at the pins: met). Both need the slice
+  rebuilt (views with the test-mode reset arcs, more hold margin inside), which reruns
+  every top stage.
+- Func hold at FF is +4.3 ps, 0.7 ps inside the flow's 5 ps margin, on 48 slice
+  `core_data` inputs behind RVT hold buffers, which have no slower flavor.
+- Run 024's route that kept the untouched nets' wires stopped at DRT-1231 on untouched
+  scan-enable pins; why those pins lose their access points there was not read, so the
+  third round routes the whole design (about 2.5 hours).
 - The flow's floorplan drop estimate (`scripts/ir_estimate.tcl`) still compares with the
   earlier 2.0% share in `flow/top/settings.tcl`, whose note on the ECO margin also
   describes the route step before run 022; at the locked 1.8% its VSS estimate (1.83%)
-  would stop the flow, though sign-off's ir read 1.00% on run 018. Changing the setting
-  rebuilds every top stage, so it waits for the next full top run.
+  would stop the flow, though sign-off's ir reads 1.00%. Changing the setting rebuilds
+  every top stage, so it waits for the next full top run.
 - The release run (`make signoff` from an empty build/), its record, and the top's
-  hand-off from a final database of this flow; the second and third ECO rounds are
-  stages of `make` but have run only in `build/top_b` (the second on run 022's
-  database, the third's steps on run 023's), not from an empty build/, and the third
-  has not finished its route.
+  hand-off from a final database of this flow; the ECO rounds and the threshold-voltage
+  ECO are stages of `make` but have run only in `build/top_b`, not from an empty build/.
 The top's remaining mutant survivors are a bank clock inversion and a drain slot select:
 the first only moves a read that no later cycle repeats on the same bank, and the second
 only loads a beat register with the value it already holds, so no test from the ports
