@@ -180,6 +180,10 @@ Open, from run 025's final database unless named:
 - The release run (`make signoff` from an empty build/), its record, and the top's
   hand-off from a final database of this flow; the ECO rounds and the threshold-voltage
   ECO are stages of `make` but have run only in `build/top_b`, not from an empty build/.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) still give the
+  top's clock latencies, chain lengths and drops from run 018; run 025's were not
+  written into them.
+
 The top's remaining mutant survivors are a bank clock inversion and a drain slot select:
 the first only moves a read that no later cycle repeats on the same bank, and the second
 only loads a beat register with the value it already holds, so no test from the ports
