@@ -179,6 +179,14 @@ phase to an earlier one. Launched at 3.75 ns in column 0, a bit is captured in c
 7.5 ns, which leaves 3.75 ns for setup and 1.25 ns of hold margin against the column-1 edge
 at 2.5 ns. Such a crossing needs neither a lockup latch nor hold buffers.
 
+``scan_en`` reaches every scan flop, clock gate and slice from one port, and between the
+last shift edge of column 0 and the capture edge of column 3 only one phase step would be
+left for its tree. The tester therefore changes it only in a dead cycle, a test period in
+which neither test clock pulses. Phase p then has its next edge one period and p phase
+steps after the change and had its last one period less p phase steps before it, so the
+tree has more than a whole period. A constraint mode of its own, ``scan_enable``, times
+these paths (integration notes, section 5).
+
 3.3 Skew budget
 ---------------
 

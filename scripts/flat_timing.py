@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 CORNERS = ("SS", "FF")
-MODES = ("func", "shift", "capture")
+MODES = ("func", "shift", "capture", "scan_enable")
 THREADS = 3
 SLICE_MODULE = "rdu_slice"
 TOP_MODULE = "sternway_rdu"

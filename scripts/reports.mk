@@ -11,7 +11,7 @@ REPORT_SLICE_SPEF  ?= build/slice/7_final.spef
 REPORT_TOP_ODB     ?= build/top/8_final.odb
 REPORT_TOP_SPEF    ?= build/top/8_final.spef
 REPORT_SLICE_VIEWS ?= build/slice/rdu_slice_{corner}.lib
-REPORT_MODES       := func shift capture
+REPORT_MODES       := func shift capture scan_enable
 REPORT_CORNERS     := SS TT FF
 REPORT_LEVELS      := slice top
 
@@ -27,9 +27,11 @@ timing-reports: $(REPORT_TIMING)
 
 # One OpenROAD session for each level, mode and corner. Redone on each call,
 # since the databases it reads are not its prerequisites.
-report_level  = $(word 1,$(subst _, ,$(1)))
-report_mode   = $(word 2,$(subst _, ,$(1)))
-report_corner = $(word 3,$(subst _, ,$(1)))
+# The mode name may hold an underscore itself (scan_enable).
+report_words  = $(subst _, ,$(1))
+report_level  = $(firstword $(call report_words,$(1)))
+report_corner = $(lastword $(call report_words,$(1)))
+report_mode   = $(patsubst $(call report_level,$(1))_%_$(call report_corner,$(1)),%,$(1))
 report_slice  = $(filter slice,$(call report_level,$(1)))
 
 $(REPORT_DIR)/timing_%.rpt: report-always

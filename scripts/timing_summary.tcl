@@ -1,15 +1,15 @@
 # ============================================================================
 # timing_summary.tcl : timing summary of one level, mode and corner
 # ============================================================================
-# A session for each level, mode (func, shift, capture) and corner (SS, TT,
-# FF), as sign-off reads them: one corner loaded, the routed database with
+# A session for each level, mode (func, shift, capture, scan_enable) and corner
+# (SS, TT, FF), as sign-off reads them: one corner loaded, the routed database with
 # its extracted parasitics, the mode's SDC with propagated clocks. It writes
 # setup and hold WNS, TNS and the count of missing endpoints, the worst
 # endpoints of each side and the worst path of each side in full. It gives
 # figures only; the verdicts are sign-off's.
 #
 #   LEVEL   slice or top
-#   MODE    func, shift or capture
+#   MODE    func, shift, capture or scan_enable
 #   CORNER  SS, TT or FF
 #   ODB, SPEF, OUT        final database, its parasitics, the report file
 #   SLICE_LIB_CORNER      the slice's timing view at CORNER (top only)
@@ -28,7 +28,7 @@ foreach file [list $odb $spef] {
     utl::error FLW 300 "timing summary: missing input $file"
   }
 }
-if {$mode ni {func shift capture} || $corner ni {SS TT FF} || $level ni {slice top}} {
+if {$mode ni {func shift capture scan_enable} || $corner ni {SS TT FF} || $level ni {slice top}} {
   utl::error FLW 301 "timing summary: unknown level, mode or corner $level $mode $corner"
 }
 

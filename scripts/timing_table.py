@@ -12,7 +12,7 @@ from pathlib import Path
 
 FIELDS = ("setup_wns_ps", "setup_tns_ps", "setup_missing_endpoints",
           "hold_wns_ps", "hold_tns_ps", "hold_missing_endpoints")
-NAME = re.compile(r"timing_(slice|top)_(func|shift|capture)_(SS|TT|FF)\.rpt$")
+NAME = re.compile(r"timing_(slice|top)_(func|shift|capture|scan_enable)_(SS|TT|FF)\.rpt$")
 
 
 def read_summary(path):

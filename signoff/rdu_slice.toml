@@ -24,6 +24,19 @@ sdc  = ["constraints/rdu_slice/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/rdu_slice/capture.sdc"]
 
+# The scan enable switches between shift and capture only in a test period
+# without clock pulses (doc/integration.rst, section 5). This mode leaves it
+# free, so its paths are timed against that window.
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/rdu_slice/scan_enable.sdc"]
+
+[[timing.clock]]
+name           = "clk_test*"
+modes          = ["scan_enable"]
+period_ns      = 5.0
+uncertainty_ns = [0.010, 0.035]
+
 # ---------------------------------------------------------------------------
 # Port budgets of the partition
 # ---------------------------------------------------------------------------
@@ -69,7 +82,7 @@ reason = "the slice reset is asynchronous at the partition edge and enters a two
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift", "capture"]
+modes  = ["shift", "capture", "scan_enable"]
 reason = "test modes bypass the reset synchronizer so the tester drives the reset directly"
 
 [[crossing]]

@@ -36,6 +36,19 @@ sdc  = ["constraints/sternway_rdu/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/sternway_rdu/capture.sdc"]
 
+# The scan enable switches between shift and capture only in a test period
+# without clock pulses (doc/integration.rst, section 5). This mode leaves it
+# free, so its paths are timed against that window.
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/sternway_rdu/scan_enable.sdc"]
+
+[[timing.clock]]
+name           = "clk_test*"
+modes          = ["scan_enable"]
+period_ns      = 5.0
+uncertainty_ns = [0.010, 0.035]
+
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
@@ -49,7 +62,7 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name       = "*"
-modes      = ["shift", "capture"]
+modes      = ["shift", "capture", "scan_enable"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
@@ -93,7 +106,7 @@ reason = "both resets are asynchronous inputs, each synchronized in its own doma
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_axi_n"]
-modes  = ["shift", "capture"]
+modes  = ["shift", "capture", "scan_enable"]
 reason = "test modes bypass the reset synchronizers so the tester drives the resets directly"
 
 [[crossing]]

@@ -6,7 +6,7 @@ HANDOFF_DIR       := build/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_TOP_BUILD ?= build/top
 HANDOFF_CORNERS   := SS TT FF
-HANDOFF_MODES     := func shift capture
+HANDOFF_MODES     := func shift capture scan_enable
 
 # The sessions take a thread count of their own: THREADS joins the stamp of
 # every flow stage, so changing it on the command line rebuilds both levels.

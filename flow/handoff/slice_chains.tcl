@@ -136,6 +136,13 @@ puts $handle [format "%-8s %-10s %s" mode test_mode scan_en]
 puts $handle [format "%-8s %-10s %s" shift 1 1]
 puts $handle [format "%-8s %-10s %s" capture 1 0]
 puts $handle ""
+puts $handle "\[scan_enable\]"
+puts $handle "# scan_en changes only in a dead cycle, a test period in which clk does not pulse,"
+puts $handle "# at most the port budget after the left-out edge."
+puts $handle [format "%-18s %s" item value]
+puts $handle [format "%-18s %s" dead_cycle_ps $test_period]
+puts $handle [format "%-18s %s" change_after_ps "0 to [expr {$test_period / 2}]"]
+puts $handle ""
 puts $handle "\[phases\]"
 puts $handle "# Every flop of the slice is clocked from clk, so all chains shift and capture on"
 puts $handle "# the one phase that the top gives the slice's column, as sternway_rdu.chains lists."

@@ -135,7 +135,7 @@ slice-route: $(SLICE_BUILD)/6_route.odb
 # ---------------------------------------------------------------------------
 # 7 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
-SLICE_MODES := func shift capture
+SLICE_MODES := func shift capture scan_enable
 
 $(eval $(call content_stamp,$(SLICE_BUILD)/7_final.hash, \
   $(SLICE_BUILD)/6_route.odb flow/slice/7_final.tcl $(SLICE_SETTINGS) $(COMMON_TCL), \

@@ -9,7 +9,7 @@ source flow/top/closure.tcl
 # The final database by default; an earlier stage with STAGE, timed on
 # estimated wires.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_final"}]
-lassign [split $::env(REPORT) _] mode corner
+regexp {^(.+)_([A-Z]+)$} $::env(REPORT) -> mode corner
 set slice_lib [expr {$corner eq "FF" ? $::env(SLICE_LIB_FAST) : $::env(SLICE_LIB)}]
 lappend macro_libs $slice_lib
 load_stage $build_dir/$stage.odb $corner

@@ -30,7 +30,7 @@ TOP_SLICE_GDS       ?= $(SLICE_BUILD)/$(SLICE_DESIGN).gds
 TOP_SLICE_DB        ?= $(SLICE_BUILD)/7_final.odb
 TOP_SLICE_FLOORPLAN ?= $(SLICE_BUILD)/2_floorplan.odb
 
-TOP_SDC      := $(addprefix constraints/$(TOP_DESIGN)/,func.sdc shift.sdc capture.sdc)
+TOP_SDC      := $(addprefix constraints/$(TOP_DESIGN)/,func.sdc shift.sdc capture.sdc scan_enable.sdc test.sdc)
 # Placement, the tree and routing repair read the functional SDC alone.
 TOP_FLOW_SDC := constraints/$(TOP_DESIGN)/func.sdc
 TOP_SETTINGS := flow/top/settings.tcl
@@ -38,7 +38,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 TOP_ENV := DESIGN=$(TOP_DESIGN) BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)
 TOP_CLOSURE := flow/top/closure.tcl
-TOP_MODES   := func shift capture
+TOP_MODES   := func shift capture scan_enable
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
         top-test-hold top-groute top-route top-eco top-vt top-final top-reports top-gds top-image top-early top-clean
@@ -171,7 +171,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 # Hold in shift mode at FF, in a session with that corner alone
 $(eval $(call content_stamp,$(TOP_BUILD)/6_test_hold.hash, \
   $(TOP_BUILD)/6_cts.odb $(TOP_SLICE_LIB_FAST) flow/top/6_test_hold.tcl $(TOP_CLOSURE) \
-  constraints/$(TOP_DESIGN)/shift.sdc $(TOP_SETTINGS) $(COMMON_TCL), \
+  constraints/$(TOP_DESIGN)/shift.sdc constraints/$(TOP_DESIGN)/test.sdc $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/6_test_hold.odb: $(TOP_BUILD)/6_test_hold.hash

@@ -1,0 +1,26 @@
+# ============================================================================
+# scan_enable.sdc : sternway_rdu scan enable between shift and capture
+# ============================================================================
+
+# The scan enable is left free, so that its paths to the scan flops, the
+# clock gates and the slices are timed, together with the shift and the
+# capture paths that it selects.
+source constraints/sternway_rdu/test.sdc
+
+# ---------------------------------------------------------------------------
+# Scan enable (clk_test)
+# ---------------------------------------------------------------------------
+# The tester changes scan_en only in a dead cycle, a test period in which
+# neither test clock pulses, with the clk_test edge that it leaves out. The
+# next edge of phase p then comes one period and p phase steps after the
+# change, and the last came one period less p phase steps before it. Like
+# every test port, the enable is given half the period outside.
+set_input_delay  {*}$test_clock -max $port_budget [get_ports scan_en]
+set_input_delay  {*}$test_clock -min 0            [get_ports scan_en]
+
+# Phases 1 to 3 leave out their edge in the dead cycle as well, so the
+# enable is captured by their edge one period later than the single-cycle
+# check assumes, and held against their edge of the period before.
+set late_phases [get_clocks {clk_test_q clk_test_n clk_test_q_n}]
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to $late_phases
+set_multicycle_path -hold  1 -from [get_ports scan_en] -to $late_phases
