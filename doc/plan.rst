@@ -182,10 +182,11 @@ at 2.5 ns. Such a crossing needs neither a lockup latch nor hold buffers.
 ``scan_en`` reaches every scan flop, clock gate and slice from one port, and between the
 last shift edge of column 0 and the capture edge of column 3 only one phase step would be
 left for its tree. The tester therefore changes it only in a dead cycle, a test period in
-which neither test clock pulses. Phase p then has its next edge one period and p phase
-steps after the change and had its last one period less p phase steps before it, so the
-tree has more than a whole period. A constraint mode of its own, ``scan_enable``, times
-these paths (integration notes, section 5).
+which neither test clock pulses, at most one phase step after the left-out ``clk_test``
+edge. Phase p then has its next edge one period and p phase steps after that edge and had
+its last one period less p phase steps before it, so the enable's trees have at least
+three phase steps. A constraint mode of its own, ``scan_enable``, times these paths
+(integration notes, section 5).
 
 3.3 Skew budget
 ---------------

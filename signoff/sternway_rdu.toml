@@ -60,6 +60,13 @@ modes      = ["func"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
+# The tester changes the scan enable within one phase step of the left-out
+# clk_test edge of a dead cycle (doc/integration.rst, section 5).
+[[timing.port]]
+name       = "scan_en"
+modes      = ["scan_enable"]
+input_pct  = [0, 25]
+
 [[timing.port]]
 name       = "*"
 modes      = ["shift", "capture", "scan_enable"]

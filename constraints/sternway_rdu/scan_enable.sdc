@@ -11,12 +11,14 @@ source constraints/sternway_rdu/test.sdc
 # Scan enable (clk_test)
 # ---------------------------------------------------------------------------
 # The tester changes scan_en only in a dead cycle, a test period in which
-# neither test clock pulses, with the clk_test edge that it leaves out. The
-# next edge of phase p then comes one period and p phase steps after the
-# change, and the last came one period less p phase steps before it. Like
-# every test port, the enable is given half the period outside.
-set_input_delay  {*}$test_clock -max $port_budget [get_ports scan_en]
-set_input_delay  {*}$test_clock -min 0            [get_ports scan_en]
+# neither test clock pulses, at most one phase step after the clk_test edge
+# that it leaves out. The next edge of phase p then comes one period and p
+# phase steps after that edge, and the last came one period less p phase
+# steps before it. The enable's trees reach every scan flop and clock gate
+# of the block, eight slices included, so it is given one phase step
+# outside and not the half period of the other test ports.
+set_input_delay  {*}$test_clock -max $phase_step [get_ports scan_en]
+set_input_delay  {*}$test_clock -min 0           [get_ports scan_en]
 
 # Phases 1 to 3 leave out their edge in the dead cycle as well, so the
 # enable is captured by their edge one period later than the single-cycle

@@ -275,10 +275,10 @@ puts $handle [format "%-8s %-10s %s" capture 1 0]
 puts $handle ""
 puts $handle "\[scan_enable\]"
 puts $handle "# scan_en changes only in a dead cycle, a test period in which neither test clock"
-puts $handle "# pulses, at the time of its left-out clk_test rise plus at most the port budget."
+puts $handle "# pulses, at most one phase step after its left-out clk_test rise."
 puts $handle [format "%-18s %s" item value]
 puts $handle [format "%-18s %s" dead_cycle_ps $test_period]
-puts $handle [format "%-18s %s" change_after_ps "0 to [expr {$test_period / 2}]"]
+puts $handle [format "%-18s %s" change_after_ps "0 to $phase_step"]
 puts $handle [format "%-18s %s" next_edge_ps "$test_period + phase x $phase_step"]
 puts $handle ""
 puts $handle "\[phases\]"
