@@ -116,6 +116,63 @@ foreach {kind side} {setup max hold min} {
   puts $handle "\n## Worst $kind endpoints"
   worst_endpoints $handle $side 10
 }
+
+# ---------------------------------------------------------------------------
+# Crossings between clk_core and clk_axi
+# ---------------------------------------------------------------------------
+# Worst setup and hold slack of the register paths between the two clocks,
+# each way, for the skew that the block tolerates between their ports.
+proc crossing_slack {side from to} {
+  set path [lindex [find_timing_paths -path_delay $side -from [get_clocks $from] \
+                      -to [get_clocks $to] -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    utl::error FLW 303 "timing summary: no $side path from $from to $to"
+  }
+  return [format %.1f [sta::time_sta_ui [$path slack]]]
+}
+
+if {$level eq "top" && $mode eq "func"} {
+  puts $handle "\n## Crossings between clk_core and clk_axi"
+  puts $handle [format "%-10s %-10s %-10s %s" from to setup_ps hold_ps]
+  foreach {from to} {clk_core clk_axi clk_axi clk_core} {
+    puts $handle [format "%-10s %-10s %-10s %s" $from $to \
+      [crossing_slack max $from $to] [crossing_slack min $from $to]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# Arrival at every scan flop and clock gate SE pin, and at the slices'
+# scan_en pins, counted from the input pins that the port drives, so that
+# the mode's input delay and the port's driver are left out.
+proc pin_arrival {pin kind} {
+  set rise [get_property $pin arrival_${kind}_rise]
+  set fall [get_property $pin arrival_${kind}_fall]
+  return [expr {$kind eq "max" ? max($rise, $fall) : min($rise, $fall)}]
+}
+
+if {$mode eq "scan_enable"} {
+  set roots [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+  set endpoints [get_pins -hierarchical */SE]
+  if {$level eq "top"} {
+    set endpoints [concat $endpoints [get_pins u_slice_*/scan_en]]
+  }
+  if {[llength $roots] == 0 || [llength $endpoints] == 0} {
+    utl::error FLW 304 "timing summary: no scan enable tree found"
+  }
+  set root_late  [tcl::mathfunc::min {*}[lmap pin $roots {pin_arrival $pin max}]]
+  set root_early [tcl::mathfunc::min {*}[lmap pin $roots {pin_arrival $pin min}]]
+  set late  [lmap pin $endpoints {expr {[pin_arrival $pin max] - $root_late}}]
+  set early [lmap pin $endpoints {expr {[pin_arrival $pin min] - $root_early}}]
+  set latest   [tcl::mathfunc::max {*}$late]
+  set earliest [tcl::mathfunc::min {*}$late]
+  puts $handle "\n## Scan enable tree"
+  puts $handle [format "%-28s %d" scan_enable_endpoints [llength $endpoints]]
+  puts $handle [format "%-28s %.1f" scan_enable_insertion_ps $latest]
+  puts $handle [format "%-28s %.1f" scan_enable_spread_ps [expr {$latest - $earliest}]]
+  puts $handle [format "%-28s %.1f" scan_enable_earliest_ps [tcl::mathfunc::min {*}$early]]
+}
 close $handle
 
 foreach {kind side} {setup max hold min} {
