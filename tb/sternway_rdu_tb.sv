@@ -1342,7 +1342,8 @@ module sternway_rdu_tb;
   // Sustained job with every core valid and L2 always ready. The figure is
   // element accumulations over the whole unit (8 clusters x 2*LENGTH
   // elements) per 1,000 clk_core cycles, taken from the first to the last
-  // accepted core beat.
+  // accepted core beat. The power window (steady_start_ns, steady_end_ns]
+  // holds the steady cycles in which every port is checked at full rate.
   task automatic test_workload();
     localparam int STEADY_CYCLES = 3000;
     int     lanes;
@@ -1351,6 +1352,8 @@ module sternway_rdu_tb;
     longint window;
     longint limit;
     real    rate;
+    real    steady_start;
+    real    steady_end;
 
     power_on_reset();
     read_lanes(lanes);
@@ -1366,9 +1369,11 @@ module sternway_rdu_tb;
     while (first_accept_cycle < 0)
       @(posedge clk_core);
     wait_core_cycles(300);
+    steady_start = $realtime;
     for (int p = 0; p < PORTS; p++)
       steady_beats[p] = beats_taken[p];
     wait_core_cycles(STEADY_CYCLES);
+    steady_end = $realtime;
     for (int p = 0; p < PORTS; p++)
       if (beats_taken[p] - steady_beats[p] < STEADY_CYCLES * lanes / 4 - 2)
         fail($sformatf("port %0d took %0d beats in %0d steady cycles, expected %0d", p,
@@ -1380,6 +1385,8 @@ module sternway_rdu_tb;
     $display("FIGURE accumulations_per_kcycle %0d", longint'(rate));
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cycles %0d", window);
+    $display("FIGURE steady_start_ns %0.3f", steady_start);
+    $display("FIGURE steady_end_ns %0.3f", steady_end);
     note($sformatf("sustained window %0d clk_core cycles for %0d beats per port", window, length / 2));
 
     // the clusters settle about 56 cycles apart
@@ -1603,9 +1610,28 @@ module sternway_rdu_tb;
                    $countones(ready_rose), axi_changes));
   endtask
 
+  // Shift windows
+  // The window (shift_start_ns, shift_end_ns] holds +shift_cycles whole test
+  // periods of shift and nothing else. Until the pattern has passed a chain,
+  // its flops carry their start state, and from all 0 an inverting chain
+  // toggles every flop on every edge, so a power window opens only after
+  // +shift_fill periods that load the longest chain.
+  localparam int SHIFT_CYCLES_DEFAULT = 400;
+  localparam int SHIFT_CYCLES_MOST    = 20000;
+
   task automatic test_shift();
+    int  shift_fill;
+    int  shift_cycles;
     real shift_start;
     real shift_end;
+
+    if (!$value$plusargs("shift_fill=%d", shift_fill))
+      shift_fill = 0;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles))
+      shift_cycles = SHIFT_CYCLES_DEFAULT;
+    if (shift_fill < 0 || shift_cycles < 1 || shift_fill + shift_cycles > SHIFT_CYCLES_MOST)
+      fail($sformatf("+shift_fill=%0d +shift_cycles=%0d out of range: a window of at least 1 cycle, %0d in all",
+                     shift_fill, shift_cycles, SHIFT_CYCLES_MOST));
 
     // synchronizers are bypassed in test mode, so the reset inputs stay high
     core_checks   = 1'b0;
@@ -1617,22 +1643,27 @@ module sternway_rdu_tb;
     scan_en       = 1'b1;
     #10;
     test_clock_on = 1'b1;
-    shift_start   = $realtime;
-    repeat (400) begin
+    for (int cycle = 0; cycle < shift_fill + shift_cycles; cycle++) begin
       @(posedge clk_test);
-      #0.6;
+      if (cycle == shift_fill)
+        shift_start = $realtime;
+      #(TEST_DRIVE_NS);
       scan_in = 8'(rng.next());
     end
-    shift_end = $realtime;
+
+    // the window ends on a phase 0 edge, still in shift
     @(posedge clk_test);
-    #0.6;
+    shift_end = $realtime;
+    #(TEST_DRIVE_NS);
     scan_en = 1'b0;
     check_test_phases();
     test_clock_on = 1'b0;
     #10;
     test_mode = 1'b0;
-    $display("FIGURE shift_start_ns %0d", longint'(shift_start));
-    $display("FIGURE shift_end_ns %0d", longint'(shift_end));
+    $display("FIGURE shift_start_ns %0.3f", shift_start);
+    $display("FIGURE shift_end_ns %0.3f", shift_end);
+    note($sformatf("shift window %0.3f to %0.3f ns, %0d test periods after %0d", shift_start, shift_end,
+                   shift_cycles, shift_fill));
 
     // functional again
     rst_core_n    = 1'b0;

@@ -2,15 +2,21 @@
 # sternway_rdu.func_SS.toml : static IR drop variant of sternway_rdu
 # ============================================================================
 # Run with: signoff run signoff/ir/sternway_rdu.func_SS.toml --only power,ir
-# The func load at the SS corner. The whole run judges the
-# functional load at the typical corner.
+# The functional load at the SS corner: a 4,096-word job with every core
+# port valid and L2 always ready, counted over the 3,000 steady cycles in
+# which every port takes a beat each 4/LANES cycles and every slice's
+# accumulator takes a flit each cycle. The whole run judges the functional
+# load at the typical corner.
 include = "signoff/sternway_rdu.toml"
 
 [power]
 mode     = "func"
 corner   = "SS"
 workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
 # By default each slice copy counts with its own whole run's power (func
 # load at TT). Here it draws its power at this variant's load and corner:
-# run 017's rdu_slice.func_SS variant read 31.12 mW, banks included.
+# run 017's rdu_slice.func_SS variant read 31.12 mW, banks included, counted
+# over its whole workload run rather than the window above.
 macro_mw.rdu_slice = 31.12
