@@ -159,6 +159,7 @@ module sternway_rdu_tb;
   int          core_low_ps;
   bit          core_clock_on;
   bit          test_clock_on;
+  bit          test_clock_dead;
   longint      core_cycle;
   longint      axi_cycle;
 
@@ -311,15 +312,44 @@ module sternway_rdu_tb;
     #0.01;
     forever begin
       wait (test_clock_on);
-      clk_test = 1'b1;
-      #1.25;
-      clk_test_q = 1'b1;
-      #1.25;
-      clk_test = 1'b0;
-      #1.25;
-      clk_test_q = 1'b0;
-      #1.25;
+      if (test_clock_dead) begin
+        #5.0;
+      end else begin
+        clk_test = 1'b1;
+        #1.25;
+        clk_test_q = 1'b1;
+        #1.25;
+        clk_test = 1'b0;
+        #1.25;
+        clk_test_q = 1'b0;
+        #1.25;
+      end
     end
+  end
+
+  // Scan enable rule
+  // The tester changes scan_en only in a dead cycle, a test period without
+  // test clock pulses, so the change lies at least one phase step after the
+  // last test clock edge and at least three before the next. The
+  // scan_enable constraints time its paths on that rule.
+  real last_test_edge_ns    = -1.0e9;
+  real last_scan_en_edge_ns = -1.0e9;
+
+  // The clocks' first levels at time 0 are no edges.
+  always @(clk_test or clk_test_q) begin : scan_enable_rule_clocks
+    if ($realtime > 0) begin
+      if (test_mode === 1'b1 && $realtime - last_scan_en_edge_ns < 3.75)
+        fail($sformatf("test clock edge %0.3f ns after a scan_en change, expected at least 3.750 ns",
+                       $realtime - last_scan_en_edge_ns));
+      last_test_edge_ns = $realtime;
+    end
+  end
+
+  always @(scan_en) begin : scan_enable_rule_changes
+    if (test_mode === 1'b1 && $realtime - last_test_edge_ns < 1.25)
+      fail($sformatf("scan_en changed %0.3f ns after a test clock edge, expected at least 1.250 ns",
+                     $realtime - last_test_edge_ns));
+    last_scan_en_edge_ns = $realtime;
   end
 
   always @(posedge clk_core)
@@ -1183,6 +1213,7 @@ module sternway_rdu_tb;
     axi_cycle        = 0;
     core_clock_on    = 1'b1;
     test_clock_on    = 1'b0;
+    test_clock_dead  = 1'b0;
     core_checks      = 1'b1;
     axi_checks       = 1'b1;
     core_reset_edges = 0;
@@ -1651,11 +1682,15 @@ module sternway_rdu_tb;
       scan_in = 8'(rng.next());
     end
 
-    // the window ends on a phase 0 edge, still in shift
+    // the window ends on a phase 0 edge, still in shift, and scan_en falls
+    // in the dead cycle after that period
     @(posedge clk_test);
     shift_end = $realtime;
     #(TEST_DRIVE_NS);
+    test_clock_dead = 1'b1;
+    #(TEST_PERIOD_NS);
     scan_en = 1'b0;
+    test_clock_dead = 1'b0;
     check_test_phases();
     test_clock_on = 1'b0;
     #10;
