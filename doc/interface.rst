@@ -193,7 +193,13 @@ Offset   Name        Access  Fields
 =======  ==========  ======  =============================================================
 
 An access to any other offset answers SLVERR. A read of it returns 0 and a write changes
-nothing. ``axi_irq`` is IRQ_EN AND (DONE_EVENT OR ABORTED).
+nothing. ``axi_irq`` is IRQ_EN AND (DONE_EVENT OR ABORTED), and it changes on the same
+clk_axi edge as those bits.
+
+A write takes effect on the clk_axi edge after the later of its AW and W transfers, and it
+is judged on the registers as they stood before that edge. A read returns the registers as
+they stand after the edge of its AR transfer, so a read accepted after the last transfer of
+a write returns the new value.
 
 4.2 Starting a job
 ------------------
@@ -219,6 +225,24 @@ result beats. DONE then rises and BUSY falls on the same AXI edge. DONE_EVENT is
 each rise of DONE as seen by the AXI domain, including the first sample after an AXI-domain
 reset.
 
+The largest number of clk_core cycles from each cause to its outcome in the registers is
+listed below, with no other reset in between. A figure of n means that a read whose AR
+transfer is on the nth clk_core edge after the cause, or on a later edge, returns the new
+value. A START is counted from the edge on which it takes effect. For a reset input the nth
+edge is edge n in the counting of section 6.3, where edge 1 is the first rising edge at
+which the input has its new level.
+
+=========================================  ==============================================  ======
+Cause                                      Outcome                                         Cycles
+=========================================  ==============================================  ======
+START takes effect                         The core domain has taken the job, and DONE     4
+                                           and ERROR read 0.
+L2 accepts the last result beat of a job   DONE reads 1 and BUSY reads 0.                  4
+rst_core_n falls                           CORE_RESET reads 1.                             6
+rst_core_n rises                           CORE_RESET reads 0. Until then START answers    10
+                                           SLVERR.
+=========================================  ==============================================  ======
+
 5 Operation
 ===========
 
@@ -232,7 +256,9 @@ different times. The slice waits for the same beat from all four ports before it
 
 Result beat A goes to byte address L2_BASE + 8A, once for every even A below LENGTH. Beats of
 different home slices reach L2 in any order, and the beats of one home slice reach it in
-ascending order.
+ascending order. A result beat can wait until every core port has delivered the rest of its
+granule, so a core must not hold back a beat of a job until it receives a result of that
+job.
 
 5.2 Address errors
 ------------------
@@ -240,7 +266,8 @@ ascending order.
 The slice expects beat addresses 0, 2, 4 and so on. A beat whose ``core_addr`` differs from
 the expected address is applied at the expected address, and ERROR is set for the job. A
 cluster whose four ports offer different addresses for the same beat is a case of this rule.
-The job still completes, and DONE is set.
+The job still completes, and DONE is set. ERROR can rise at any time after the beat with the
+wrong address is transferred, and has risen at the latest when DONE rises.
 
 5.3 Throughput and latency
 --------------------------
@@ -281,6 +308,7 @@ START while CORE_RESET is 1                          SLVERR.
 START on the AXI edge at which CORE_RESET rises      SLVERR. A START accepted on an earlier
                                                      edge whose job the core reset then ends
                                                      sets ABORTED.
+START taking effect on the edge at which BUSY falls  SLVERR.
 START with an invalid LENGTH                         SLVERR.
 AXI read and write accepted on the same edge         The read returns the value from before
                                                      the write.
@@ -356,7 +384,8 @@ Both domains return to their reset state. No job is active after the resets end.
 ------------------------------
 
 A transfer offered in the first cycle after a reset input rises is served. Its ready rises
-once the synchronized reset is released, three cycles of the port's clock later.
+once the synchronized reset is released. Counting as edge 1 the first rising edge of clk_axi
+at which rst_axi_n is high, the AXI ready outputs are first high at edge 4.
 
 7 Test
 ======
