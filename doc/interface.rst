@@ -360,7 +360,14 @@ AXI ready and valid outputs                   rst_axi_n    edge 3
 ============================================  ===========  =========
 
 A job in progress is lost. While the core domain is in reset, CORE_RESET reads 1, BUSY
-reads 0 and START answers SLVERR. ABORTED is set if BUSY was 1 when CORE_RESET rose.
+reads 0 and START answers SLVERR. DONE and ERROR read 0 from edge 7, so on the clk_axi
+edge at which CORE_RESET rises they can still show their values from before the reset.
+When both domains are reset together, as at power-up, they read 0 once the AXI domain
+leaves reset. ABORTED is set if BUSY was 1 when CORE_RESET rose.
+
+A job whose last result beat L2 accepts on edge 1, 2 or 3 has every result in L2. On
+edge 2 or 3, ABORTED is set and DONE_EVENT may be set as well. On edge 1, ABORTED,
+DONE_EVENT or both are set.
 
 The 32 core senders and the L2 receiver must be reset with ``rst_core_n`` and must drop any
 beat that they hold. A beat held by a core across the reset would otherwise be taken as the
