@@ -2628,6 +2628,108 @@ module sternway_rdu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: axi_reset_write
+  // ---------------------------------------------------------------------------
+
+  // Writes whose transfers complete on the first edges of an AXI reset, while
+  // the registers behind the port are not yet in reset. The reset is held for
+  // this many clk_axi edges, counted from edge 1, the first edge at which
+  // rst_axi_n is low.
+  localparam int WRITE_RESET_EDGES = 8;
+
+  // AW and W are offered together so that both complete on accept_edge of an
+  // AXI reset. The master is reset with the block, so it gives up the write
+  // response at the edge where the block's outputs go idle.
+  task automatic write_in_axi_reset(input int accept_edge, input logic [11:0] addr,
+                                    input logic [31:0] data, input logic [3:0] strb);
+    bit is_start;
+
+    is_start = addr == REG_CTRL && strb[0] && data[0];
+    axi_awaddr = addr;
+    axi_wdata  = data;
+    axi_wstrb  = strb;
+    @(posedge clk_axi);
+    off_edge_delay();
+    assert_axi_reset();
+    if (accept_edge == 1) begin
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end
+
+    for (int index = 1; index <= WRITE_RESET_EDGES; index++) begin
+      @(posedge clk_axi);
+      if (index == accept_edge) begin
+        if (!axi_awready || !axi_wready)
+          fail($sformatf("write to %h not taken on clk_axi edge %0d of an AXI reset (awready %b, wready %b)",
+                         addr, index, axi_awready, axi_wready));
+        if (is_start)
+          arm_job(1'b1, length_before_reset, base_before_reset);
+      end
+      #(DRIVE_SKEW_NS);
+      if (index == accept_edge) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_bready  = 1'b1;
+      end
+      if (index + 1 == accept_edge) begin
+        axi_awvalid = 1'b1;
+        axi_wvalid  = 1'b1;
+      end
+      if (index == AXI_IDLE_EDGE)
+        axi_bready = 1'b0;
+    end
+    off_edge_delay();
+    release_axi_reset();
+  endtask
+
+  // A START taken on accept_edge of an AXI reset must run its job from the
+  // settings written before the reset and show DONE and DONE_EVENT after it.
+  task automatic start_in_axi_reset(input int accept_edge);
+    localparam int LENGTH = 64;
+    logic [31:0] status;
+    longint      released;
+
+    set_stalls(0, 0);
+    l2_ready_percent = 100;
+    prepare_job(LENGTH, DATA_RANDOM);
+    compute_expected();
+    configure(LENGTH, random_base());
+    axi_read(REG_STATUS, status);
+    if (status[ST_BUSY] || status[ST_CORE_RESET])
+      fail($sformatf("STATUS %h before the AXI reset, expected BUSY 0 and CORE_RESET 0", status));
+    wait_core_cycles(4);
+    if (core_valid != '1 || core_addr != '0)
+      fail("bench error: not every core offers beat 0 at address 0");
+
+    write_in_axi_reset(accept_edge, REG_CTRL, 32'h3, 4'hF);
+    released = core_cycle;
+    while (l2_count < job_beats && core_cycle < released + 400)
+      @(posedge clk_core);
+    if (l2_count < job_beats)
+      fail($sformatf("START on clk_axi edge %0d of an AXI reset lost: %0d of %0d results, %0d beats on port 0",
+                     accept_edge, l2_count, job_beats, beats_taken[0]));
+    else
+      note($sformatf("START on clk_axi edge %0d of an AXI reset: %0d results, last %0d cycles after the reset",
+                     accept_edge, l2_count, last_l2_cycle - released));
+    wait_job_end(2000);
+  endtask
+
+  task automatic test_axi_reset_write();
+    // the cores would offer the last job's data again after the resets
+    drive_enable = 1'b0;
+    power_on_reset();
+    start_in_axi_reset(1);
+
+    // a setting written in the reset is cleared with the others
+    axi_write(REG_LENGTH, 32'd64, 4'hF, EXPECT_OKAY);
+    write_in_axi_reset(2, REG_LENGTH, 32'd128, 4'hF);
+    first_read_after_axi_reset(REG_LENGTH, 32'h0);
+
+    start_in_axi_reset(2);
+    run_job(16, random_base(), DATA_RANDOM);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2658,13 +2760,18 @@ module sternway_rdu_tb;
       "workload":     test_workload();
       "shift":        test_shift();
       "resets":       test_resets();
-      "reset_start":  test_reset_start();
+      // The sign-off run list is full, so the writes in an AXI reset run here too
+      "reset_start": begin
+        test_reset_start();
+        test_axi_reset_write();
+      end
       "fp32":         test_fp32();
       "distances":    test_distances();
       "backpressure": test_backpressure();
       "errors":       test_errors();
       "axi":          test_axi();
       "random":       test_random();
+      "axi_reset_write": test_axi_reset_write();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
