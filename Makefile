@@ -22,13 +22,14 @@ include flow/slice/slice.mk
 # ---------------------------------------------------------------------------
 # Function checks of both levels, the slice flow through placement with its
 # floorplan check and early sign-off, the top's early sign-off on its
-# synthesized netlist, the four-state reset check and the latency monitors.
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early ci-latency ci-guards
+# synthesized netlist, the four-state reset check, the latency monitors and
+# the beat rate of one-lane and two-lane builds of the top.
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-xcheck ci-top-early ci-latency ci-lanes ci-guards
 
-# The five parts are independent and run side by side; the flow part runs
-# its slice placement before the top's early check, which reads it.
+# The parts are independent and run side by side; the flow part runs its
+# slice placement before the top's early check, which reads it.
 ci:
-	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-flow ci-xcheck ci-latency ci-guards
+	$(MAKE) --no-print-directory -j6 ci-function-slice ci-function-top ci-flow ci-xcheck ci-latency ci-lanes ci-guards
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/rdu_slice.toml --only lock,design,bench,coverage,mutants \
@@ -57,6 +58,11 @@ ci-xcheck:
 # bench, measured inside the slices, which sign-off's bench may not reach.
 ci-latency:
 	tb/run_latency.sh
+
+# Sign-off builds the top with its default LANES only, so the one-lane rate
+# is checked here on a build of its own, with two lanes as the control.
+ci-lanes:
+	tb/run_lanes.sh
 
 # The ECO stages' report readers (the timing ECO, the threshold-voltage ECO)
 # must stop on a timing or slew report that they cannot read, or that

@@ -107,7 +107,15 @@ module sternway_rdu_tb;
   wire  [1:0]    axi_rresp;
   wire           axi_irq;
 
+  // A one-lane build of the bench defines RDU_LANES, since a parameter given
+  // to the simulator reaches only the bench's own top module.
+`ifdef RDU_LANES
+  sternway_rdu #(
+    .LANES (`RDU_LANES)
+  ) dut (
+`else
   sternway_rdu dut (
+`endif
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .clk_test    (clk_test),
@@ -2730,6 +2738,95 @@ module sternway_rdu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: lane_rate
+  // ---------------------------------------------------------------------------
+
+  // Every core offers a beat in every cycle and L2 is always ready. Each
+  // port's beat interval is taken between its beats RATE_FIRST_BEAT and
+  // RATE_LAST_BEAT, after the clusters have settled and before any port ends.
+  localparam int RATE_LENGTH     = 512;
+  localparam int RATE_FIRST_BEAT = 32;
+  localparam int RATE_LAST_BEAT  = 224;
+
+  bit     rate_watch = 1'b0;
+  int     rate_count [PORTS];
+  longint rate_first [PORTS];
+  longint rate_last  [PORTS];
+  int     rate_idle_edges;
+
+  always @(posedge clk_core) begin : rate_monitor
+    bit window_open;
+
+    if (rate_watch) begin
+      window_open = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (rate_count[p] < RATE_LAST_BEAT)
+          window_open = 1'b1;
+      if (window_open && core_valid != '1)
+        rate_idle_edges++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (core_valid[p] && core_ready[p]) begin
+          rate_count[p]++;
+          if (rate_count[p] == RATE_FIRST_BEAT)
+            rate_first[p] = core_cycle;
+          if (rate_count[p] == RATE_LAST_BEAT)
+            rate_last[p] = core_cycle;
+        end
+      end
+    end
+  end
+
+  task automatic test_lane_rate();
+    int  lanes;
+    int  build_lanes;
+    real expected;
+    real interval;
+    real slowest;
+    real fastest;
+
+    power_on_reset();
+    read_lanes(lanes);
+    $display("RATE info_lanes %0d", lanes);
+    if ($value$plusargs("lanes=%d", build_lanes) && build_lanes != lanes)
+      fail($sformatf("INFO reads LANES %0d in a build with LANES %0d", lanes, build_lanes));
+
+    set_stalls(0, 0);
+    l2_ready_percent = 100;
+    prepare_job(RATE_LENGTH, DATA_RANDOM);
+    compute_expected();
+    configure(RATE_LENGTH, random_base());
+    for (int p = 0; p < PORTS; p++) begin
+      rate_count[p] = 0;
+      rate_first[p] = -1;
+      rate_last[p]  = -1;
+    end
+    rate_idle_edges = 0;
+    wait_core_cycles(2);
+    rate_watch = 1'b1;
+    start_job(EXPECT_OKAY);
+    wait_job_end(40 * RATE_LENGTH);
+    rate_watch = 1'b0;
+    if (rate_idle_edges != 0)
+      fail($sformatf("bench error: a core offered no beat on %0d edges of the window", rate_idle_edges));
+
+    // one beat every 4/LANES cycles on every port
+    expected = 4.0 / real'(lanes);
+    slowest  = 0.0;
+    fastest  = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      if (rate_first[p] < 0 || rate_last[p] < 0)
+        fail($sformatf("port %0d took %0d beats, the window needs %0d", p, rate_count[p], RATE_LAST_BEAT));
+      interval = real'(rate_last[p] - rate_first[p]) / real'(RATE_LAST_BEAT - RATE_FIRST_BEAT);
+      $display("RATE port %0d interval %0.2f cycles", p, interval);
+      slowest = interval > slowest ? interval : slowest;
+      fastest = interval < fastest ? interval : fastest;
+    end
+    if (fastest < expected - 0.01 || slowest > expected + 0.01)
+      fail($sformatf("core ports took a beat every %0.2f to %0.2f cycles at LANES %0d, expected %0.2f",
+                     fastest, slowest, lanes, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2772,6 +2869,7 @@ module sternway_rdu_tb;
       "axi":          test_axi();
       "random":       test_random();
       "axi_reset_write": test_axi_reset_write();
+      "lane_rate":    test_lane_rate();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
