@@ -68,7 +68,7 @@ module rdu_axi_regs #(
   assign axi_arready = ~ar_held & ~r_pending & ~rst_idle;
   assign axi_rvalid  = r_pending & ~rst_idle;
 
-  assign write_perform = aw_held & w_held & ~rst_idle;
+  assign write_perform = aw_held & w_held;
   assign read_perform  = ar_held;
 
   always_ff @(posedge clk) begin
