@@ -153,7 +153,9 @@ module sternway_rdu #(
   logic [7:0]        scan_slice_3;
   logic [7:0]        scan_slice_7;
 
-  rdu_slice u_slice_0 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_0 (
     .clk        (clk_column[0]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -179,7 +181,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[0])
   );
 
-  rdu_slice u_slice_1 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_1 (
     .clk        (clk_column[1]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -205,7 +209,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[1])
   );
 
-  rdu_slice u_slice_2 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_2 (
     .clk        (clk_column[2]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -231,7 +237,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[2])
   );
 
-  rdu_slice u_slice_3 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_3 (
     .clk        (clk_column[3]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -257,7 +265,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[3])
   );
 
-  rdu_slice u_slice_4 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_4 (
     .clk        (clk_column[0]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -283,7 +293,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[4])
   );
 
-  rdu_slice u_slice_5 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_5 (
     .clk        (clk_column[1]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -309,7 +321,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[5])
   );
 
-  rdu_slice u_slice_6 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_6 (
     .clk        (clk_column[2]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -335,7 +349,9 @@ module sternway_rdu #(
     .ctl_error  (slice_error[6])
   );
 
-  rdu_slice u_slice_7 (
+  rdu_slice #(
+    .LANES (LANES)
+  ) u_slice_7 (
     .clk        (clk_column[3]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
