@@ -44,7 +44,7 @@ fi
 # ---------------------------------------------------------------------------
 # Builds and runs
 # ---------------------------------------------------------------------------
-# The bench passes RDU_LANES to the top as its LANES parameter.
+# RDU_LANES sets the lane count of the top and of every slice.
 
 status=0
 for lanes in 1 2; do

@@ -107,15 +107,7 @@ module sternway_rdu_tb;
   wire  [1:0]    axi_rresp;
   wire           axi_irq;
 
-  // A one-lane build of the bench defines RDU_LANES, since a parameter given
-  // to the simulator reaches only the bench's own top module.
-`ifdef RDU_LANES
-  sternway_rdu #(
-    .LANES (`RDU_LANES)
-  ) dut (
-`else
   sternway_rdu dut (
-`endif
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .clk_test    (clk_test),

@@ -13,27 +13,17 @@ set slice_lib  $::env(SLICE_LIB)
 # ---------------------------------------------------------------------------
 # Libraries and sources
 # ---------------------------------------------------------------------------
+# The slice is a hardened block: its Liberty view makes it a black box, so
+# only the top's own logic is synthesized.
 set mapping_libs {}
 foreach vt $mapping_vts {
   lappend mapping_libs {*}[kit_liberty SS $vt]
 }
-read_liberty -lib -overwrite {*}$mapping_libs {*}$macro_libs
+read_liberty -lib -overwrite {*}$mapping_libs
+read_liberty -lib $slice_lib
 
-# The slice is a hardened block, so only the top's own logic is
-# synthesized. Its RTL is read as a black box, which keeps the LANES
-# parameter that the top passes to each copy.
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions \
-  --top $design {*}$::env(RTL_FILES) {*}$::env(SLICE_RTL_FILES) \
-  --blackboxed-module rdu_slice
-
-# The hardened slice is built at its default of two lanes, so every copy
-# must take LANES = 2. The parameter is then dropped and the Liberty view
-# stands in for the black box, under the same name.
-set slice_count [llength [tee -q -s result.string select -list t:rdu_slice]]
-select -assert-min 1 t:rdu_slice
-select -assert-count $slice_count t:rdu_slice r:LANES=2 %i
-setparam -unset LANES t:rdu_slice
-read_liberty -lib -overwrite $slice_lib
+  --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # ---------------------------------------------------------------------------

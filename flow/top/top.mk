@@ -47,16 +47,13 @@ top: top-place top-ir top-chains top-final top-reports top-gds top-image
 # ---------------------------------------------------------------------------
 # 1 Synthesis
 # ---------------------------------------------------------------------------
-# The slice's RTL is read as a black box, for the parameters of its copies.
-TOP_SLICE_RTL := $(filter-out $(TOP_RTL),$(SLICE_RTL))
-
 $(eval $(call content_stamp,$(TOP_BUILD)/1_synth.hash, \
-  $(TOP_RTL) $(TOP_SLICE_RTL) $(TOP_SLICE_LIB) flow/top/1_synth.tcl flow/common/platform.tcl, \
+  $(TOP_RTL) $(TOP_SLICE_LIB) flow/top/1_synth.tcl flow/common/platform.tcl, \
   $(YOSYS_VERSION) period $(TOP_PERIOD_PS)))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	$(call run_logged,$(TOP_LOGS)/1_synth.log,$(TOP_ENV) CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
-	  RTL_FILES="$(TOP_RTL)" SLICE_RTL_FILES="$(TOP_SLICE_RTL)" $(YOSYS) -c flow/top/1_synth.tcl)
+	  RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/top/1_synth.tcl)
 
 $(TOP_BUILD)/1_synth.stat.rpt $(TOP_BUILD)/1_synth.sync.txt: $(TOP_BUILD)/1_synth.v
 

@@ -2,8 +2,13 @@
 // rdu_slice.sv : slice partition, one cluster and one home
 // ============================================================================
 
+// Lane count of the top and of every slice, one value for the whole build
+`ifndef RDU_LANES
+`define RDU_LANES 2
+`endif
+
 module rdu_slice #(
-  parameter int LANES = 2
+  parameter int LANES = `RDU_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -2,9 +2,12 @@
 // sternway_rdu.sv : Sternway-RDU top level, eight slices and spine
 // ============================================================================
 
-module sternway_rdu #(
-  parameter int LANES = 2
-) (
+// Lane count of the top and of every slice, one value for the whole build
+`ifndef RDU_LANES
+`define RDU_LANES 2
+`endif
+
+module sternway_rdu (
   input  logic          clk_core,
   input  logic          rst_core_n,
   input  logic          clk_test,
@@ -42,6 +45,8 @@ module sternway_rdu #(
   output logic [1:0]    axi_rresp,
   output logic          axi_irq
 );
+
+  localparam int LANES = `RDU_LANES;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -153,9 +158,7 @@ module sternway_rdu #(
   logic [7:0]        scan_slice_3;
   logic [7:0]        scan_slice_7;
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_0 (
+  rdu_slice u_slice_0 (
     .clk        (clk_column[0]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -181,9 +184,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[0])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_1 (
+  rdu_slice u_slice_1 (
     .clk        (clk_column[1]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -209,9 +210,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[1])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_2 (
+  rdu_slice u_slice_2 (
     .clk        (clk_column[2]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -237,9 +236,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[2])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_3 (
+  rdu_slice u_slice_3 (
     .clk        (clk_column[3]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -265,9 +262,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[3])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_4 (
+  rdu_slice u_slice_4 (
     .clk        (clk_column[0]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -293,9 +288,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[4])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_5 (
+  rdu_slice u_slice_5 (
     .clk        (clk_column[1]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -321,9 +314,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[5])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_6 (
+  rdu_slice u_slice_6 (
     .clk        (clk_column[2]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
@@ -349,9 +340,7 @@ module sternway_rdu #(
     .ctl_error  (slice_error[6])
   );
 
-  rdu_slice #(
-    .LANES (LANES)
-  ) u_slice_7 (
+  rdu_slice u_slice_7 (
     .clk        (clk_column[3]),
     .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
