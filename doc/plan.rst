@@ -45,11 +45,14 @@ Drain path          pairs the final words of a beat, four-beat FIFO             
 2.1 Lanes
 ---------
 
-``LANES`` sets the number of FP32 elements that a slice adds per cycle. The value whose
-slice size lies nearest 24,000 cells at the first synthesis is kept. At two lanes the slice
-has 29,320 cells and at one lane 18,557 (run 001), so ``LANES`` is 2: one lane lands further
-from the estimate (5,443 cells under it) than two (5,320 over it). A beat then takes two
-cycles, each slice retires two accumulations per cycle and the unit retires 16.
+``LANES`` sets the number of FP32 elements that a slice adds per cycle. It is one value
+for the top and all eight slices, given by the define ``RDU_LANES`` (2 when it is not
+given), so that INFO, the lane masks of the crossbar and the slices always agree. The
+value whose slice size lies nearest 24,000 cells at the first synthesis is kept. At two
+lanes the slice has 29,320 cells and at one lane 18,557 (run 001), so ``LANES`` is 2: one
+lane lands further from the estimate (5,443 cells under it) than two (5,320 over it). A
+beat then takes two cycles, each slice retires two accumulations per cycle and the unit
+retires 16.
 
 The planned size is therefore what ``LANES = 2`` gives, not the specification's estimate.
 In the sign-off size check of runs 017 and 018, the slice has 29,316 cells at synthesis and

@@ -11,9 +11,13 @@ RTL freeze: the RTL is frozen at commit 3a1fc5b, whose last change held ``scan_o
 outside the test modes after the top's placement (run 010) showed the chains' return wire
 missing its functional budget. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. CI runs bench, coverage and mutants on both
-levels from the freeze on. One such change followed: commit d817b35 ties the lane mask
+levels from the freeze on. Three such changes followed. Commit d817b35 ties the lane mask
 on the crossbar's receive side at the top, for the reason given by run 018's ``rtl``
-check (run 020).
+check (run 020). Commit ece3ef6 performs an AXI write whose transfers complete on edge 2
+of an AXI reset, which was accepted and lost (the bench's ``reset_start`` run fails on the
+earlier RTL). Commit 4c2d806 sets the lane count of the top and of every slice from one
+define, since the slices kept two lanes in a one-lane build (``tb/run_lanes.sh`` fails
+on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
 
 .. list-table::
    :header-rows: 1
