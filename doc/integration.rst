@@ -87,19 +87,20 @@ Chain order             top segment, then the south and north slice of each
                         column from west to east, then a return wire to the west
 Port budget             2,500 ps outside the block for every port in both test
                         modes, against the phase of the port's column
-Scan enable             changes only in a dead cycle, 0 to 1,250 ps after its
-                        left-out ``clk_test`` rise (below)
+Scan enable             changes only in the first of two dead cycles, 0 to
+                        1,250 ps after its left-out ``clk_test`` rise (below)
 Reset ports             as below
 ======================  ==========================================================
 
-The tester changes ``scan_en`` only in a dead cycle, a test period in which neither
-``clk_test`` nor ``clk_test_q`` pulses. The change comes at most 1,250 ps, one phase step, after the dead
-cycle's left-out ``clk_test`` rise, so one dead cycle stands between the last shift cycle
-and the capture cycle and one between the capture cycle and the next shift cycle. Phase p
-then has its next edge 5,000 + p x 1,250 ps after that left-out rise and its last edge
-5,000 - p x 1,250 ps before it. The ``scan_enable`` constraint mode leaves
-``scan_en`` free in test mode and times every path from it, to the scan flops, the clock
-gates and the slices, against this window at SS and FF.
+The tester stops the test clocks for two test periods, dead cycles in which neither
+``clk_test`` nor ``clk_test_q`` pulses, around every change of ``scan_en``. The change
+comes at most 1,250 ps, one phase step, after the first dead cycle's left-out ``clk_test``
+rise, so two dead cycles stand between the last shift cycle and the capture cycle and two
+between the capture cycle and the next shift cycle. Phase p then has its next edge 10,000
+ps plus p x 1,250 ps after that left-out rise and its last edge 5,000 - p x 1,250 ps
+before it. The ``scan_enable`` constraint mode leaves ``scan_en`` free in test mode and
+times every path from it, to the scan flops, the clock gates and the slices, against this
+window at SS and FF.
 
 In both test modes the reset synchronizers are bypassed, so ``rst_core_n`` and
 ``rst_axi_n`` reach their registers directly, and in each slice they force the handshake

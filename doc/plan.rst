@@ -184,12 +184,14 @@ at 2.5 ns. Such a crossing needs neither a lockup latch nor hold buffers.
 
 ``scan_en`` reaches every scan flop, clock gate and slice from one port, and between the
 last shift edge of column 0 and the capture edge of column 3 only one phase step would be
-left for its tree. The tester therefore changes it only in a dead cycle, a test period in
-which neither test clock pulses, at most one phase step after the left-out ``clk_test``
-edge. Phase p then has its next edge one period and p phase steps after that edge and had
-its last one period less p phase steps before it, so the enable's trees have at least
-three phase steps. A constraint mode of its own, ``scan_enable``, times these paths
-(integration notes, section 5).
+left for its tree. The tester therefore stops the test clocks for two test periods, dead
+cycles, around every change, and changes it at most one phase step after the first left-
+out ``clk_test`` edge. Phase p then has its next edge two periods and p phase steps after
+that edge and had its last one period less p phase steps before it, so the enable's trees
+have at least seven phase steps. Two dead cycles are needed because the trees, built by
+slew repair as chains of buffers, take about 3.2 ns at the top's placement and 1.9 ns in
+the routed slice at SS (run 027). A constraint mode of its own, ``scan_enable``, times
+these paths (integration notes, section 5).
 
 3.3 Skew budget
 ---------------

@@ -24,9 +24,9 @@ sdc  = ["constraints/rdu_slice/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/rdu_slice/capture.sdc"]
 
-# The scan enable switches between shift and capture only in a test period
-# without clock pulses (doc/integration.rst, section 5). This mode leaves it
-# free, so its paths are timed against that window.
+# The scan enable switches between shift and capture only while the test
+# clocks stop (doc/integration.rst, section 5). This mode leaves it free, so
+# its paths are timed against that window.
 [[mode]]
 name = "scan_enable"
 sdc  = ["constraints/rdu_slice/scan_enable.sdc"]

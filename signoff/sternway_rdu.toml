@@ -36,9 +36,9 @@ sdc  = ["constraints/sternway_rdu/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/sternway_rdu/capture.sdc"]
 
-# The scan enable switches between shift and capture only in a test period
-# without clock pulses (doc/integration.rst, section 5). This mode leaves it
-# free, so its paths are timed against that window.
+# The scan enable switches between shift and capture only while the test
+# clocks stop (doc/integration.rst, section 5). This mode leaves it free, so
+# its paths are timed against that window.
 [[mode]]
 name = "scan_enable"
 sdc  = ["constraints/sternway_rdu/scan_enable.sdc"]
@@ -61,7 +61,8 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 
 # The tester changes the scan enable within one phase step of the left-out
-# clk_test edge of a dead cycle (doc/integration.rst, section 5).
+# clk_test edge of the first of two dead cycles (doc/integration.rst,
+# section 5).
 [[timing.port]]
 name       = "scan_en"
 modes      = ["scan_enable"]

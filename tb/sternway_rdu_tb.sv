@@ -328,18 +328,18 @@ module sternway_rdu_tb;
   end
 
   // Scan enable rule
-  // The tester changes scan_en only in a dead cycle, a test period without
-  // test clock pulses, so the change lies at least one phase step after the
-  // last test clock edge and at least three before the next. The
-  // scan_enable constraints time its paths on that rule.
+  // The tester changes scan_en only in the first of two dead cycles, test
+  // periods without test clock pulses, so the change lies at least one phase
+  // step after the last test clock edge and at least seven before the next.
+  // The scan_enable constraints time its paths on that rule.
   real last_test_edge_ns    = -1.0e9;
   real last_scan_en_edge_ns = -1.0e9;
 
   // The clocks' first levels at time 0 are no edges.
   always @(clk_test or clk_test_q) begin : scan_enable_rule_clocks
     if ($realtime > 0) begin
-      if (test_mode === 1'b1 && $realtime - last_scan_en_edge_ns < 3.75)
-        fail($sformatf("test clock edge %0.3f ns after a scan_en change, expected at least 3.750 ns",
+      if (test_mode === 1'b1 && $realtime - last_scan_en_edge_ns < 8.75)
+        fail($sformatf("test clock edge %0.3f ns after a scan_en change, expected at least 8.750 ns",
                        $realtime - last_scan_en_edge_ns));
       last_test_edge_ns = $realtime;
     end
@@ -1683,13 +1683,14 @@ module sternway_rdu_tb;
     end
 
     // the window ends on a phase 0 edge, still in shift, and scan_en falls
-    // in the dead cycle after that period
+    // in the first of two dead cycles after that period
     @(posedge clk_test);
     shift_end = $realtime;
     #(TEST_DRIVE_NS);
     test_clock_dead = 1'b1;
     #(TEST_PERIOD_NS);
     scan_en = 1'b0;
+    #(TEST_PERIOD_NS);
     test_clock_dead = 1'b0;
     check_test_phases();
     test_clock_on = 1'b0;

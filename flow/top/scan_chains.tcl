@@ -274,12 +274,12 @@ puts $handle [format "%-8s %-10s %s" shift 1 1]
 puts $handle [format "%-8s %-10s %s" capture 1 0]
 puts $handle ""
 puts $handle "\[scan_enable\]"
-puts $handle "# scan_en changes only in a dead cycle, a test period in which neither test clock"
-puts $handle "# pulses, at most one phase step after its left-out clk_test rise."
+puts $handle "# The test clocks stop for two test periods around a scan_en change, which comes"
+puts $handle "# at most one phase step after the first left-out clk_test rise."
 puts $handle [format "%-18s %s" item value]
-puts $handle [format "%-18s %s" dead_cycle_ps $test_period]
+puts $handle [format "%-18s %s" dead_cycles 2]
 puts $handle [format "%-18s %s" change_after_ps "0 to $phase_step"]
-puts $handle [format "%-18s %s" next_edge_ps "$test_period + phase x $phase_step"]
+puts $handle [format "%-18s %s" next_edge_ps "[expr {2 * $test_period}] + phase x $phase_step"]
 puts $handle ""
 puts $handle "\[phases\]"
 puts $handle [format "%-6s %-11s %-5s %-8s %-8s %-10s %s" phase port edge rise_ps fall_ps period_ps columns]
