@@ -17,6 +17,6 @@ from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 # By default each slice copy counts with its own whole run's power (func
 # load at TT). Here it draws its power at this variant's load and corner:
-# run 017's rdu_slice.func_FF variant read 38.81 mW, banks included, counted
-# over its whole workload run rather than the window above.
-macro_mw.rdu_slice = 38.81
+# run 027's rdu_slice.func_FF variant read 39.92 mW, banks included, over the
+# steady window of its own workload run.
+macro_mw.rdu_slice = 39.92

@@ -19,6 +19,6 @@ from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 # By default each slice copy counts with its own whole run's power (func
 # load at TT). Here it draws its power at this variant's load and corner:
-# run 017's rdu_slice.shift_SS variant read 11.97 mW, banks included,
-# counted over its whole shift run rather than the window above.
-macro_mw.rdu_slice = 11.97
+# run 027's rdu_slice.shift_SS variant read 8.90 mW, banks included, over the
+# 2,000 loaded shift periods of its own shift run.
+macro_mw.rdu_slice = 8.90
