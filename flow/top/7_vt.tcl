@@ -272,8 +272,8 @@ if {[regexp {^(setup|hold)_([a-z]+)$} $step -> kind mode]} {
   foreach line $swaps {
     lassign [split $line "\t"] swap_step name from to endpoint gain guard_cost
     if {[string match "${kind}_*" $swap_step]} {
-      dict incr taken $name 0
-      dict set taken $name [expr {[dict get $taken $name] + $guard_cost}]
+      set before [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0.0}]
+      dict set taken $name [expr {$before + $guard_cost}]
     }
   }
 
