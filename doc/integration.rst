@@ -20,10 +20,24 @@ Clock       Frequency   Requirement
 ==========  ==========  =================================================================
 clk_core    850 MHz     free-running through either reset
 clk_axi     425 MHz     divided from clk_core, with each rising edge on a rising edge of
-                        clk_core at the block's ports, and running through either reset
+                        clk_core at the block's ports, within 14 ps either way, and
+                        running through either reset
 clk_test    200 MHz     50% duty cycle, used in the scan modes only
 clk_test_q  200 MHz     the same waveform delayed by 1.25 ns
 ==========  ==========  =================================================================
+
+The skew allowed between the two clock ports follows from the register paths between the
+domains on run 027's final database, whose worst slacks are listed below. A ``clk_axi``
+late by d takes d from the core-to-AXI hold and the AXI-to-core setup slack, and one early
+by d takes it from the other two, so the block tolerates 14.0 ps late and 16.8 ps early,
+beyond the clocks' own 10 ps hold uncertainty.
+
+======================  ==============  ==============
+Paths                   Setup, SS       Hold, FF
+======================  ==============  ==============
+clk_core to clk_axi     +597.3 ps       +14.0 ps
+clk_axi to clk_core     +695.9 ps       +16.8 ps
+======================  ==============  ==============
 
 The AXI4-Lite master must be clocked by the same ``clk_axi`` edge, since the 1,176 ps
 budget of the ``axi_`` ports is timed against ``clk_axi`` at the block's port. The core
@@ -82,7 +96,7 @@ a later phase to an earlier one. Capture pulses each phase once, in the order 0,
 Test item               Value
 ======================  ==========================================================
 Chains                  8, ``scan_in[i]`` to ``scan_out[i]``, 4,722 to 4,734 flops
-                        each (run 025), every flop inverting
+                        each (run 027), every flop inverting
 Chain order             top segment, then the south and north slice of each
                         column from west to east, then a return wire to the west
 Port budget             2,500 ps outside the block for every port in both test
@@ -100,7 +114,10 @@ between the capture cycle and the next shift cycle. Phase p then has its next ed
 ps plus p x 1,250 ps after that left-out rise and its last edge 5,000 - p x 1,250 ps
 before it. The ``scan_enable`` constraint mode leaves ``scan_en`` free in test mode and
 times every path from it, to the scan flops, the clock gates and the slices, against this
-window at SS and FF.
+window at SS and FF. On run 027's final databases the top's tree reaches its last SE pin
+or slice pin 4,022.7 ps after the port's first stage at SS (spread 3,972.5 ps), and each
+slice's own tree adds up to 1,931.6 ps. The worst path has 3,429.3 ps of setup slack at SS
+(``u_slice_3``, phase 0) and 876.0 ps of hold slack at FF.
 
 In both test modes the reset synchronizers are bypassed, so ``rst_core_n`` and
 ``rst_axi_n`` reach their registers directly, and in each slice they force the handshake
