@@ -330,3 +330,25 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - .
      - .
      - ``026-top-flat-causes-handoff.rst``
+   * - 027
+     - slice
+     - 4c2d806
+     - RTL to GDS from an empty build/ (the release build's stages; two-lane netlist unchanged by the lane-count define); scan_enable mode added; whole recorded sign-off run: SIGNOFF PASS (29 checks) after the record renewal; four windowed IR variants pass
+     - +38.5 (sign-off)
+     - 0.0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 4,348
+     - ``027-axi-reset-lanes-scan-enable.rst``
+   * - 027
+     - top
+     - e15c89f
+     - RTL to GDS from synthesis with the AXI reset write and lane-count fixes; first one-round ECO with its whole route; threshold-voltage stage; whole sign-off run fails slack at two endpoints; four windowed IR variants pass
+     - -3.9 (func SS, sign-off)
+     - -3.9
+     - -16.1 (FF, sign-off, one SI endpoint)
+     - 0 (global route)
+     - 0 (route and ECO route)
+     - 4,626
+     - ``027-axi-reset-lanes-scan-enable.rst``
