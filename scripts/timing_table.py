@@ -58,9 +58,9 @@ def main(argv):
     print("# Figures from the flow's timer on the final databases; the verdicts are sign-off's.")
     header = ("level", "mode", "corner", "setup_wns", "setup_tns", "setup_miss",
               "hold_wns", "hold_tns", "hold_miss")
-    print("%-6s %-8s %-6s %10s %10s %10s %10s %10s %10s" % header)
+    print("%-6s %-11s %-6s %10s %10s %10s %10s %10s %10s" % header)
     for (level, mode, corner), figures in rows:
-        print("%-6s %-8s %-6s %10s %10s %10s %10s %10s %10s" % (
+        print("%-6s %-11s %-6s %10s %10s %10s %10s %10s %10s" % (
             level, mode, corner, *(figures[field] for field in FIELDS)))
     return 0
 
