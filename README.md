@@ -72,7 +72,7 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25%, shift simulation passes on the final netlist | run 027 |
 | Flat timing through the hierarchy | met | func SS setup -29.8 ps at `u_slice_7/u_input.port_count[43]_reg/D` (the path of the sign-off setup miss), hold -14.9 ps (SS) and -16.1 ps (FF) at the sign-off hold endpoint in every mode; shift, capture and scan_enable setup +146.3 ps: FAIL | run 027, `make check-flat-timing` |
 | Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF FAIL** (27 passed; slack, clocks, record failed); run 025 (RTL before the fixes): SIGNOFF PASS, 29 passed, at 22756c6 | run 027, 792b93d (slice), e15c89f (top) |
-| Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (251,936 writes); 4 (133,694 uncontended flits) | `make ci-latency`, 4c2d806 |
+| Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
 workload and 1.2 mW in shift, above the plan's 3 mW and 0.2 mW, so they overstate the
