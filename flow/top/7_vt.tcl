@@ -291,19 +291,27 @@ if {[regexp {^(setup|hold)_([a-z]+)$} $step -> kind mode]} {
     lassign $entry endpoint slack pins
     set slack [endpoint_slack $endpoint $side]
     set lost 0.0
-    foreach {pin cell} $pins {
+    foreach {pin path_cell} $pins {
       if {$slack >= $margin} break
-      if {[regexp $clock_cells $cell]} continue
-      set to [twin $cell $direction]
-      if {$to eq ""} continue
-      if {[get_lib_cells -quiet */$to] eq ""} continue
-      if {$direction eq "faster" && [slvt_share] >= $slvt_cap_pct && [string match *_SL $to]} continue
+      # Ports and the slices have no flavor.
+      if {![regexp {_ASAP7_75t_(L|R|SL)$} $path_cell]} continue
       set pin_object [get_pins -quiet $pin]
       if {[llength $pin_object] != 1} {
         utl::error FLW 283 "$step: path pin $pin is not found in the netlist"
       }
       set inst [get_cells -of_objects $pin_object]
       set inst_name [get_full_name $inst]
+      # The cell as it is now: the report gives it as it was before this
+      # step, and an earlier path's swap may have changed it since. Run
+      # 027's hold_func step swapped main_data[74]_reg to RVT for one path,
+      # then on a later path through it took the report's LVT name as the
+      # cell to go back to, and so undid the swap.
+      set cell [get_property $inst ref_name]
+      if {[regexp $clock_cells $cell]} continue
+      set to [twin $cell $direction]
+      if {$to eq ""} continue
+      if {[get_lib_cells -quiet */$to] eq ""} continue
+      if {$direction eq "faster" && [slvt_share] >= $slvt_cap_pct && [string match *_SL $to]} continue
       replace_cell $inst [get_lib_cells */$to]
       set new_slack [endpoint_slack $endpoint $side]
       set gain [expr {$new_slack - $slack}]
@@ -337,7 +345,7 @@ if {[regexp {^(setup|hold)_([a-z]+)$} $step -> kind mode]} {
         set slack $new_slack
         lappend swaps [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $step $inst_name $cell $to \
           $endpoint $gain $cost]
-        dict set taken $inst_name $cost
+        dict set taken $inst_name [expr {$already + $cost}]
         incr changed
       } else {
         replace_cell $inst [get_lib_cells */$cell]
