@@ -69,6 +69,7 @@ ci-lanes:
 # lists no path while setup misses (stand-ins for the timer).
 ci-guards:
 	tclsh tests/cases/eco_guard_fault.tcl
+	tclsh tests/cases/eco_guard_fault.tcl fix
 	tclsh tests/cases/vt_guard_fault.tcl
 
 # ---------------------------------------------------------------------------

@@ -26,6 +26,7 @@ endif
 TOP_SLICE_LEF       ?= $(SLICE_BUILD)/$(SLICE_DESIGN).lef
 TOP_SLICE_LIB       ?= $(SLICE_BUILD)/$(SLICE_DESIGN)_SS.lib
 TOP_SLICE_LIB_FAST  ?= $(SLICE_BUILD)/$(SLICE_DESIGN)_FF.lib
+TOP_SLICE_LIB_TYP   ?= $(SLICE_BUILD)/$(SLICE_DESIGN)_TT.lib
 TOP_SLICE_GDS       ?= $(SLICE_BUILD)/$(SLICE_DESIGN).gds
 TOP_SLICE_DB        ?= $(SLICE_BUILD)/7_final.odb
 TOP_SLICE_FLOORPLAN ?= $(SLICE_BUILD)/2_floorplan.odb
@@ -41,7 +42,7 @@ TOP_CLOSURE := flow/top/closure.tcl
 TOP_MODES   := func shift capture scan_enable
 
 .PHONY: top top-synth top-floorplan top-pdn top-sources top-ir top-place top-scan top-chains top-cts \
-        top-test-hold top-groute top-route top-eco top-vt top-final top-reports top-gds top-image top-early top-clean
+        top-test-hold top-groute top-route top-eco top-vt top-fix top-final top-reports top-gds top-image top-early top-clean
 top: top-place top-ir top-chains top-final top-reports top-gds top-image
 
 # ---------------------------------------------------------------------------
@@ -285,11 +286,68 @@ $(TOP_BUILD)/7_vt.odb: $(TOP_BUILD)/7_vt.hash
 
 top-vt: $(TOP_BUILD)/7_vt.odb
 
+# Last-violation ECO on the threshold-voltage stage's routed database
+# (7_fix.tcl): a second driver for clock sinks over the slew target at TT,
+# hold buffers taken out of paths that miss setup, hold repair in every
+# mode, and a route of the touched nets alone. The six slack sessions run
+# three at a time.
+TOP_FIX_SLACK_STEPS := slack_capture_slow slack_shift_slow slack_scan_enable_slow \
+  slack_capture_fast slack_shift_fast slack_scan_enable_fast
+TOP_FIX_STEPS := func capture_slow shift_slow scan_enable_slow capture_fast shift_fast scan_enable_fast
+
+$(eval $(call content_stamp,$(TOP_BUILD)/7_fix.hash, \
+  $(TOP_BUILD)/7_vt.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYP) \
+  flow/top/7_fix.tcl flow/top/eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) \
+  $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/7_fix.odb: $(TOP_BUILD)/7_fix.hash
+	@mkdir -p $(TOP_LOGS)
+	@for step in extract clock_slew; do \
+	  log=$(TOP_LOGS)/7_fix_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
+	  if ! $(TOP_ENV) SLICE_LIB_TYP=$(TOP_SLICE_LIB_TYP) ECO_STEP=$$step \
+	      $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  grep -h "FLW-0301" $$log || true; \
+	done
+	@set -- $(TOP_FIX_SLACK_STEPS); \
+	while [ $$# -gt 0 ]; do \
+	  pids=""; batch=""; \
+	  for step in $$1 $$2 $$3; do \
+	    log=$(TOP_LOGS)/7_fix_$$step.log; batch="$$batch $$step"; \
+	    echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
+	    $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  if [ $$failed -ne 0 ]; then \
+	    for step in $$batch; do tail -n 5 $(TOP_LOGS)/7_fix_$$step.log; done; \
+	    echo "failed: a slack step of 7_fix.tcl"; exit 1; \
+	  fi; \
+	  shift 3; \
+	done
+	@for step in $(TOP_FIX_STEPS); do \
+	  log=$(TOP_LOGS)/7_fix_$$step.log; \
+	  echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
+	  start=$$(date +%s); \
+	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
+	  fi; \
+	  grep -h "FLW-0309\|FLW-0312\|FLW-0314\|FLW-0315\|FLW-0316" $$log || true; \
+	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
+	done
+	$(call run_logged,$(TOP_LOGS)/7_fix_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_fix.tcl)
+
+top-fix: $(TOP_BUILD)/7_fix.odb
+
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_vt.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_fix.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash

@@ -2,16 +2,22 @@
 # eco_guard_fault.tcl : bad timer reports for the ECO's path reader
 # ============================================================================
 # tclsh tests/cases/eco_guard_fault.tcl  (ECO_TCL names another copy of the stage)
+# tclsh tests/cases/eco_guard_fault.tcl fix  (the last-violation ECO, 7_fix.tcl)
 #
-# Takes remove_setup_hold_buffers from flow/top/7_eco.tcl as it stands and
-# runs it on stand-ins for the timer, each of which gives a bad report:
+# Takes remove_setup_hold_buffers from flow/top/7_eco.tcl (or 7_fix.tcl) as
+# it stands and runs it on stand-ins for the timer, each of which gives a
+# bad report:
 #   empty      setup misses the margin, but the report lists no path
 #   unparsed   a path whose slack line is cut off
-# Each case must stop the procedure with its own error (FLW 264, FLW 263).
+# Each case must stop the procedure with its own error (FLW 264 and 263 in
+# 7_eco.tcl, FLW 311 and 310 in 7_fix.tcl).
 # A good report with no hold buffer on its path is the control: it must
 # pass and take no buffer out. Exits 1 if any case does not behave so.
 
-set source_file [file join [file dirname [info script]] .. .. flow top 7_eco.tcl]
+set stage [expr {[lindex $argv 0] eq "fix" ? "7_fix" : "7_eco"}]
+set empty_id [dict get {7_eco 0264 7_fix 0311} $stage]
+set unparsed_id [dict get {7_eco 0263 7_fix 0310} $stage]
+set source_file [file join [file dirname [info script]] .. .. flow top $stage.tcl]
 if {[info exists ::env(ECO_TCL)]} {
   set source_file $::env(ECO_TCL)
 }
@@ -40,6 +46,7 @@ set eco_hold_margin 5.0
 set build_dir [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
   eco_guard_fault.[pid]]
 file mkdir $build_dir
+set unbuffer_file $build_dir/unbuffer.tsv
 namespace eval utl {}
 proc utl::error {tool id message} {
   ::error [format "%s-%04d %s" $tool $id $message]
@@ -91,13 +98,13 @@ proc expect {label report worst pattern} {
   }
 }
 
-expect empty    ""          {-12.0 3.0} "FLW-0264 *"
-expect unparsed $cut_path   {-12.0 3.0} "FLW-0263 *"
+expect empty    ""          {-12.0 3.0} "FLW-$empty_id *"
+expect unparsed $cut_path   {-12.0 3.0} "FLW-$unparsed_id *"
 expect control  $good_path  {2.1 3.0}   ""
 
 file delete -force $build_dir
 if {$failures} {
-  puts "eco_guard_fault: $failures case(s) not as expected"
+  puts "eco_guard_fault: $stage: $failures case(s) not as expected"
   exit 1
 }
-puts "eco_guard_fault: every case as expected"
+puts "eco_guard_fault: $stage: every case as expected"

@@ -1,0 +1,683 @@
+# ============================================================================
+# 7_fix.tcl : sternway_rdu last-violation ECO on the routed top
+# ============================================================================
+# The timing ECO (7_eco.tcl) ends in a route of the whole design, which
+# moves paths by tens of picoseconds, and the threshold-voltage stage after
+# it (7_vt.tcl) swaps flavors and adds no cell. In run 027 that left a hold
+# miss of -16.1 ps at FF on a scan input, a setup miss of -3.9 ps at SS on
+# a core port behind a hold buffer, and three register clock pins over the
+# 60 ps slew limit at TT on one leaf net of the core tree. This stage mends
+# what the threshold-voltage stage leaves, on its routed database, and
+# routes only the nets that it touches; every other wire stays as it is.
+#
+# One step a session:
+#   extract        parasitics and cell places of the threshold-voltage
+#                  stage's database
+#   clock_slew     clock sink pins over the slew target at TT
+#   slack_MODE_CORNER
+#                  hold slack through every hold buffer in each test mode,
+#                  at SS and at FF
+#   func           functional mode at SS and FF: each clock net with sinks
+#                  over the slew target gets a second driver beside the
+#                  far sinks; hold buffers on paths that miss setup at SS
+#                  are taken out where every mode keeps the hold margin;
+#                  then hold repair
+#   MODE_CORNER    hold repair in each test mode at SS and at FF
+#   route          the touched nets lose their wires and get global
+#                  routes; every other net keeps its wires and global
+#                  routes; then a detailed route, which routes the nets
+#                  without wires, and fill
+
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/closure.tcl
+source flow/top/eco.tcl
+
+set step $::env(ECO_STEP)
+set source_db $build_dir/7_vt.odb
+set spef_file $build_dir/7_fix.in.spef
+set places_file $build_dir/7_fix.places.tsv
+set current_file $build_dir/7_fix.current
+set rewired_file $build_dir/7_fix.rewired.txt
+set slew_file $build_dir/7_fix.clock_slew.tsv
+set unbuffer_file $build_dir/7_fix.unbuffer.tsv
+set test_modes {capture shift scan_enable}
+# Sign-off's clock pin slew limit at TT, and the target that this stage
+# keeps under it
+set clock_slew_limit 60.0
+set clock_slew_target 54.0
+set clock_sink_cells {^(SDF|DFF|DHL|DLL|ICG)}
+
+proc current_db {} {
+  global current_file source_db
+  if {[file isfile $current_file]} {
+    set handle [open $current_file r]
+    set name [string trim [read $handle]]
+    close $handle
+    return $name
+  }
+  return $source_db
+}
+
+proc set_current_db {name} {
+  global current_file
+  set handle [open $current_file w]
+  puts $handle $name
+  close $handle
+}
+
+# The SDC measures the tree on the wires that are loaded when it is read,
+# so the SPEF comes first and again after it (as in 7_eco.tcl).
+proc read_timing {mode corners} {
+  global spef_file
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+  read_propagated_sdc $mode
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+proc is_hold_buffer {name} {
+  return [regexp {^hold[0-9]+$} $name]
+}
+
+# ===========================================================================
+# Extraction
+# ===========================================================================
+if {$step eq "extract"} {
+  read_db $source_db
+  set block [ord::get_db_block]
+  write_places $places_file [cell_places]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  file delete -force $current_file $rewired_file
+  exit
+}
+
+# ===========================================================================
+# Clock sinks over the slew target at TT
+# ===========================================================================
+# The flow's sessions load SS and FF; sign-off judges clock pin slew at TT,
+# so this session reads the kit's TT views and the slice's TT view.
+if {$step eq "clock_slew"} {
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners typ
+  foreach vt $repair_vts {
+    foreach lib [kit_liberty TT $vt] {
+      read_liberty -corner typ $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner typ $lib
+  }
+  read_liberty -corner typ $::env(SLICE_LIB_TYP)
+  read_db $source_db
+  set block [ord::get_db_block]
+  set_top_parasitics
+  read_timing func typ
+  set handle [open $slew_file w]
+  puts $handle "net\tdriver\tsink\tpin\tslew_ps"
+  set count 0
+  set worst 0.0
+  set sinks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    # The database escapes brackets in names; the timer gives them plain.
+    set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+    if {[llength $sta_net] != 1} {
+      utl::error FLW 300 "clock_slew: clock net [$net getName] is not found by the timer"
+    }
+    set slews {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      dict set slews [get_full_name $pin] [get_property $pin slew_max]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      # Sign-off's limit is on the clock pins of registers, clock gates
+      # and the slices; the tree's own buffer inputs are left out.
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp $clock_sink_cells [$master getName]]} continue
+      set inst_name [[$iterm getInst] getName]
+      set mterm [[$iterm getMTerm] getName]
+      set name [string map {\\ {}} $inst_name/$mterm]
+      if {![dict exists $slews $name] || ![string is double -strict [dict get $slews $name]]} {
+        utl::error FLW 324 "clock_slew: no slew at $name"
+      }
+      set slew [dict get $slews $name]
+      incr sinks
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $clock_slew_target} {
+        puts $handle [format "%s\t%s\t%s\t%s\t%.1f" [$net getName] $driver $inst_name $mterm $slew]
+        incr count
+      }
+    }
+  }
+  if {$sinks == 0} {
+    utl::error FLW 325 "clock_slew: no clock sink pins found"
+  }
+  close $handle
+  utl::info FLW 301 [format "clock_slew: %d of %d clock sink pins over %.1f ps at TT, worst %.1f ps" \
+    $count $sinks $clock_slew_target $worst]
+  exit
+}
+
+# ===========================================================================
+# Hold slack through every hold buffer in the test modes
+# ===========================================================================
+if {[regexp {^slack_(.+)_(slow|fast)$} $step -> mode corner]} {
+  read_top_corner $corner
+  read_db $source_db
+  set block [ord::get_db_block]
+  set_top_parasitics
+  read_timing $mode [list $corner]
+  set handle [open $build_dir/7_fix.$step.tsv w]
+  set count 0
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    if {![is_hold_buffer $name]} continue
+    set pin [get_pins -of_objects $inst -filter "direction == output"]
+    puts $handle "$name\t[get_property $pin slack_min]"
+    incr count
+  }
+  close $handle
+  utl::info FLW 302 "$step: hold slack of $count hold buffers written"
+  exit
+}
+
+# The worst hold slack of each hold buffer's output over the test modes
+# and both corners. A buffer whose output a session leaves untimed counts
+# as having no slack: the flow's shift sessions pass no clock edge through
+# a clock gate whose test enable is held at 1, where sign-off does.
+proc test_mode_hold_slacks {} {
+  global build_dir test_modes
+  set sessions {}
+  foreach mode $test_modes {
+    lappend sessions slack_${mode}_slow slack_${mode}_fast
+  }
+  set slack {}
+  set seen {}
+  foreach session $sessions {
+    set file_name $build_dir/7_fix.$session.tsv
+    if {![file exists $file_name]} {
+      utl::error FLW 303 "no hold slack file $file_name"
+    }
+    set handle [open $file_name r]
+    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+      if {$line eq ""} continue
+      set fields [split $line "\t"]
+      if {[llength $fields] != 2} {
+        utl::error FLW 304 "unparsed line in $file_name: $line"
+      }
+      lassign $fields name value
+      if {![string is double -strict $value] || abs($value) > 1e20} {
+        set value -1e9
+      }
+      if {![dict exists $slack $name] || $value < [dict get $slack $name]} {
+        dict set slack $name $value
+      }
+      dict incr seen $name
+    }
+    close $handle
+  }
+  dict for {name count} $seen {
+    if {$count != [llength $sessions]} {
+      dict set slack $name -1e9
+    }
+  }
+  return $slack
+}
+
+# A buffer's delay from its input to its output, the larger of rise and
+# fall, at the early (min) or late (max) side
+proc buffer_delay {inst side} {
+  set from [get_pins -of_objects $inst -filter "direction == input"]
+  set to [get_pins -of_objects $inst -filter "direction == output"]
+  set edge [get_timing_edges -from $from -to $to]
+  set delay 0.0
+  foreach edge_dir {rise fall} {
+    set value [get_property $edge delay_${side}_$edge_dir]
+    if {![string is double -strict $value]} {
+      utl::error FLW 305 "no $side delay for [get_full_name $inst]"
+    }
+    set delay [expr {max($delay, $value)}]
+  }
+  return $delay
+}
+
+# Records nets whose pins this stage changed without changing a cell on
+# them, for the route step
+proc add_rewired {name} {
+  global rewired_file
+  set handle [open $rewired_file a]
+  puts $handle $name
+  close $handle
+}
+
+# ===========================================================================
+# Clock slew: a second driver beside the far sinks
+# ===========================================================================
+# Run 027's leaf net clknet_2_2_0_clk_column[2]_regs runs 60 um from its
+# BUFx12 to two skid registers of u_crossbar.u_source_6, whose clock pins
+# read 66.2 ps at TT; a larger driver does not shorten the wire. A copy of
+# the driver on the same input net, placed at the sinks over the target,
+# takes them over, so they stay at the same depth of the tree.
+proc clone_clock_drivers {} {
+  global block slew_file
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $slew_file r]
+  set lines [lrange [split [string trimright [read $handle] "\n"] "\n"] 1 end]
+  close $handle
+  set sinks {}
+  foreach line $lines {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      utl::error FLW 306 "unparsed line in $slew_file: $line"
+    }
+    lassign $fields net_name driver inst_name mterm slew
+    dict lappend sinks $net_name [list $inst_name $mterm]
+  }
+  set count 0
+  dict for {net_name pins} $sinks {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 307 "clock net $net_name is not in the database"
+    }
+    set driver [[net_driver $net] getInst]
+    set master [$driver getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+      utl::warn FLW 308 "clock net $net_name is driven by [$master getName], not a buffer: left as it is"
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    incr count
+    set clone [odb::dbInst_create $block $master clock_slew_driver_$count]
+    set clone_net [odb::dbNet_create $block clock_slew_net_$count]
+    $clone_net setSigType CLOCK
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $clone_net setNonDefaultRule $rule
+    }
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign $pin inst_name mterm
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 326 "clock sink $inst_name is not in the database"
+      }
+      set iterm [$inst findITerm $mterm]
+      $iterm disconnect
+      $iterm connect $clone_net
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($x / [llength $pins])}]
+    set y [expr {round($y / [llength $pins])}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    add_rewired $net_name
+    utl::info FLW 309 [format "clock slew: %s drives %d sinks of %s from (%.1f, %.1f) um" \
+      [$clone getName] [llength $pins] $net_name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  return $count
+}
+
+# Takes out hold buffers on the worst path to each endpoint that misses
+# setup at SS, nearest the path's start first, while the path keeps the
+# hold margin in func (both corners loaded) and in every test mode at both
+# corners, counting what each buffer taken out before it on the same path
+# has cost. It stops on a path once the buffers taken out give back its
+# miss at SS.
+proc remove_setup_hold_buffers {} {
+  global eco_setup_margin eco_hold_margin unbuffer_file
+  set test_slack [test_mode_hold_slacks]
+  set report [list report_checks -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -format full -digits 2]
+  with_output_to_variable text $report
+  set path_list {}
+  set starts [regexp -all -inline -indices {Startpoint:} $text]
+  lappend starts [list [string length $text] [string length $text]]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set from [lindex $starts $i 0]
+    set to [expr {[lindex $starts [expr {$i + 1}] 0] - 1}]
+    set path_text [string range $text $from $to]
+    if {![regexp {Endpoint: (\S+)} $path_text -> endpoint]
+        || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $path_text -> slack]} {
+      utl::error FLW 310 "unparsed path in the setup report: [string range $path_text 0 200]"
+    }
+    lappend path_list [list $endpoint $slack [regexp -all -inline {\mhold[0-9]+/Y} $path_text]]
+  }
+  if {![llength $path_list] && [lindex [worst_slacks] 0] < $eco_setup_margin} {
+    utl::error FLW 311 "setup misses the margin, but the setup report lists no path"
+  }
+  set removed {}
+  set log {}
+  foreach entry $path_list {
+    lassign $entry endpoint slack pin_names
+    set needed [expr {$eco_setup_margin - $slack}]
+    set lost 0.0
+    set gained 0.0
+    foreach pin_name $pin_names {
+      set name [lindex [split $pin_name /] 0]
+      if {[dict exists $removed $name]} {
+        lassign [dict get $removed $name] early late
+        set lost [expr {$lost + $early}]
+        set gained [expr {$gained + $late}]
+      }
+    }
+    foreach pin_name $pin_names {
+      if {$gained >= $needed} break
+      set name [lindex [split $pin_name /] 0]
+      if {[dict exists $removed $name]} continue
+      set inst [get_cells $name]
+      set func_slack [get_property [get_pins $pin_name] slack_min]
+      set test [expr {[dict exists $test_slack $name] ? [dict get $test_slack $name] : -1e9}]
+      set early [buffer_delay $inst min]
+      set late [buffer_delay $inst max]
+      set left [expr {min($func_slack, $test) - $lost - $early}]
+      set action kept
+      if {$left >= $eco_hold_margin} {
+        dict set removed $name [list $early $late]
+        set lost [expr {$lost + $early}]
+        set gained [expr {$gained + $late}]
+        set action removed
+      }
+      lappend log [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s" \
+        $endpoint $name $needed $func_slack $test $early $late $action]
+    }
+  }
+  set handle [open $unbuffer_file w]
+  puts $handle "endpoint\tbuffer\tsetup_needed_ps\tfunc_hold_slack_ps\ttest_hold_slack_ps\tearly_delay_ps\tlate_delay_ps\taction"
+  foreach line $log {
+    puts $handle $line
+  }
+  close $handle
+  set names [dict keys $removed]
+  utl::info FLW 312 "[llength $path_list] endpoints below the setup margin; [llength $names] hold buffers on their paths are taken out"
+  if {[llength $names]} {
+    set before_count [hold_buffer_count]
+    # remove_buffers with no argument takes out every buffer: the names
+    # go as separate arguments, and the count is checked.
+    remove_buffers {*}$names
+    set count [expr {$before_count - [hold_buffer_count]}]
+    if {$count != [llength $names]} {
+      utl::error FLW 313 "$count hold buffers were taken out, not [llength $names]"
+    }
+  }
+  return [llength $names]
+}
+
+# ===========================================================================
+# Repair steps
+# ===========================================================================
+set repair_steps [list func]
+foreach corner {slow fast} {
+  foreach mode $test_modes {
+    lappend repair_steps ${mode}_$corner
+  }
+}
+
+if {$step in $repair_steps} {
+  if {$step eq "func"} {
+    read_top_corners
+    set mode func
+    set corners {slow fast}
+    file delete -force $current_file $rewired_file
+  } else {
+    regexp {^(.+)_(slow|fast)$} $step -> mode corner
+    read_top_corner $corner
+    set corners [list $corner]
+  }
+  read_db [current_db]
+  set block [ord::get_db_block]
+  set_top_parasitics
+  set_cell_choices
+  read_timing $mode $corners
+  if {$step eq "func"} {
+    remove_fillers
+  }
+  set before [read_places $places_file]
+  lassign [worst_slacks] setup_before hold_before
+  set buffers_before [hold_buffer_count]
+  utl::info FLW 314 [format "%s before repair: setup %.1f ps, hold %.1f ps" $step $setup_before $hold_before]
+
+  set changed 0
+  if {$step eq "func"} {
+    set clones [clone_clock_drivers]
+    set unbuffered 0
+    if {[lindex [worst_slacks] 0] < $eco_setup_margin} {
+      set unbuffered [remove_setup_hold_buffers]
+    }
+    lassign [worst_slacks] setup_now hold_now
+    utl::info FLW 315 [format "func after %d clock drivers and %d hold buffers taken out: setup %.1f ps, hold %.1f ps" \
+      $clones $unbuffered $setup_now $hold_now]
+    incr changed [expr {$clones + $unbuffered}]
+  }
+  if {[lindex [worst_slacks] 1] < $eco_hold_margin} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+  set added [expr {[hold_buffer_count] - $buffers_before}]
+  incr changed [expr {abs($added)}]
+  lassign [worst_slacks] setup_after hold_after
+  utl::info FLW 316 [format "%s after repair: setup %.1f ps, hold %.1f ps, %d hold buffers added" \
+    $step $setup_after $hold_after $added]
+  write_step_metrics $build_dir/7_fix.$step.metrics $setup_before $hold_before \
+    $setup_after $hold_after $added
+  if {$changed || $step eq "func"} {
+    legalize_changes $before
+    write_db $build_dir/7_fix.$step.odb
+    set_current_db $build_dir/7_fix.$step.odb
+  }
+  exit
+}
+
+# ===========================================================================
+# Route step
+# ===========================================================================
+if {$step ne "route"} {
+  utl::error FLW 317 "unknown ECO step $step"
+}
+read_top_corners
+read_db [current_db]
+set block [ord::get_db_block]
+
+set before [read_places $places_file]
+set after [cell_places]
+set touched {}
+set changed 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  incr changed
+  add_inst_nets touched [$block findInst $name]
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+if {[file exists $rewired_file]} {
+  set handle [open $rewired_file r]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 318 "rewired net $name is not in the database"
+    }
+    dict set touched $name $net
+  }
+  close $handle
+}
+set touched [dict merge $touched [uncovered_nets]]
+
+# Nets whose wires on the lowest layers pass over or beside a new or
+# resized cell. The detailed router leaves routed nets alone in its first
+# iterations and finds no access point on their pins when it later rips
+# them up (DRT-1231): the first trial on run 027's database met 618
+# markers, most of them M1 and M2 spacing, and stopped in its third
+# iteration at DRT-1231 on a scan input of an untouched flop. These nets
+# are routed again with the touched ones.
+set near_layers {M1 V1 M2 V2}
+set dbu [$block getDbUnitsPerMicron]
+set near_margin [expr {round(0.2 * $dbu)}]
+# The widened cell boxes by bins of 2 um, so that each wire shape is
+# compared with the boxes of the bins that it spans only
+set bin [expr {2 * $dbu}]
+set bins {}
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $near_margin}]
+  set y0 [expr {[$box yMin] - $near_margin}]
+  set x1 [expr {[$box xMax] + $near_margin}]
+  set y1 [expr {[$box yMax] + $near_margin}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc near_changed_cell {bins bin x0 y0 x1 y1} {
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set near 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+dict for {name net} [signal_nets] {
+  if {[dict exists $touched $name]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? "NULL" : [$via getBottomLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer eq "NULL" || [$layer getName] ni $near_layers} continue
+      if {[near_changed_cell $bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  rename $paths ""
+  if {$hit} {
+    dict set touched $name $net
+    incr near
+  }
+}
+utl::info FLW 331 "$near untouched nets have wires on $near_layers within 0.2 um of a new or resized cell"
+utl::info FLW 319 [format "%d cells new, resized or moved, %d removed; %d nets to route" \
+  $changed $removed [dict size $touched]]
+
+# Global routes: a global route of the whole design gives the touched nets
+# theirs, and every other net gets its own back. (The incremental global
+# router, started in this fresh session with -start_incremental and given
+# the touched nets by taking a pin off each and putting it back, left all
+# of them without a route in the first trial on run 027's database.)
+# The clock nets that the steps did not touch keep their wires, so that
+# the tree's arrivals stay as the repair steps timed them; every signal
+# net and every touched clock net loses its wires. A detailed route that
+# kept every untouched wire met 618 markers in its first iteration on run
+# 027's database, most of them M1 and M2 spacing away from the changed
+# cells, and stopped in its third iteration at DRT-1231 on the scan input
+# of an untouched flop, twice.
+set kept {}
+set rerouted {}
+dict for {name net} [signal_nets] {
+  if {![dict exists $touched $name]} {
+    dict set kept $name [net_guides $net]
+  }
+  if {[dict exists $touched $name] || [$net getSigType] eq "SIGNAL"} {
+    dict set rerouted $name $net
+  }
+}
+utl::info FLW 328 "[dict size $kept] nets keep their global routes; the untouched clock nets keep their wires"
+utl::info FLW 329 "wires of [destroy_wires $rerouted] signal and touched clock nets destroyed"
+
+# A resized or new cell's pins keep no preferred access points from the
+# last detailed route (see 7_eco.tcl's route step).
+set cleared 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]]} {
+      $iterm clearPrefAccessPoints
+      incr cleared
+    }
+  }
+}
+utl::info FLW 330 "preferred access points of $cleared pins of changed cells cleared"
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/7_fix.congestion.rpt
+dict for {name guides} $kept {
+  set_net_guides [$block findNet $name] $guides
+}
+set unguided [uncovered_nets]
+if {[dict size $unguided]} {
+  utl::error FLW 320 "[dict size $unguided] nets have a pin outside their global routes, first [lrange [dict keys $unguided] 0 9]"
+}
+
+set drc_file $build_dir/7_fix.drc.rpt
+set route_log $build_dir/7_fix.route.log
+file delete -force $route_log
+route_with_retries $drc_file $route_log 5
+if {![design_is_routed -verbose]} {
+  write_db $build_dir/7_fix.unrouted.odb
+  utl::error FLW 321 "nets are left unrouted after the ECO (database in 7_fix.unrouted.odb)"
+}
+set markers [count_markers $drc_file]
+if {$markers > 0} {
+  set marked [marker_nets $drc_file]
+  utl::warn FLW 322 "after the ECO route: $markers markers; [dict size $marked] nets at them are routed again"
+  destroy_wires $marked
+  route_with_retries $drc_file $route_log 5
+  set markers [count_markers $drc_file]
+}
+if {$markers > 0} {
+  utl::warn FLW 323 "after the ECO: $markers routing markers"
+} else {
+  utl::info FLW 323 "after the ECO: no routing markers"
+}
+
+source flow/top/fill.tcl
+fill_rows
+global_connect
+require_connected_supplies
+
+save_stage 7_fix
