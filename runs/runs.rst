@@ -352,3 +352,14 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - 0 (route and ECO route)
      - 4,626
      - ``027-axi-reset-lanes-scan-enable.rst``
+   * - 028
+     - top
+     - 6b629c0
+     - threshold-voltage stage again with the kept-swap mend, then the new last-violation ECO stage (two clock driver copies for the TT clock pin slew, one hold buffer out, 40 in) on run 027's routed top; a route keeping every untouched wire stopped at DRT-1231 twice, so the stage keeps the untouched clock wires and routes every signal net again (0 markers, 3,706 s); whole sign-off run fails slack at new endpoints
+     - -19.3 (func SS, sign-off)
+     - -19.3
+     - -13.1 (FF, sign-off, 4 endpoints)
+     - 0 (global route)
+     - 0 (ECO route)
+     - 4,630
+     - ``028-top-last-violation-eco.rst``

@@ -8,7 +8,7 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top of run 027: eight slices in two rows with the north row
+The picture shows the routed top of run 028: eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. Below it is the slice of
 run 027, with the notch at the south-east corner and the four banks north of it.
@@ -19,21 +19,25 @@ run 027, with the notch at the south-east corner and the four banks north of it.
 
 Both levels were built again from an empty `build/` in run 027
 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset-lanes-scan-enable.rst)), at
-the RTL of commit 4c2d806 with the `scan_enable` constraint mode and windowed IR loads. The
-figures below are from that run (flow of commit e15c89f) unless a row names another.
+the RTL of commit 4c2d806 with the `scan_enable` constraint mode and windowed IR loads. Run
+028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)) ran the
+top again from its threshold-voltage stage on run 027's routed database, with that stage's
+kept-swap mend and the new last-violation ECO stage (`flow/top/7_fix.tcl`). Slice figures
+are from run 027 (flow of commit e15c89f) and top figures after placement from run 028
+(flow of commit 6b629c0), unless a row names another.
 
 The slice is signed off: its whole recorded `signoff` run is **SIGNOFF PASS** (29 checks,
 recorded in `runs/signoff.csv` at commit 792b93d), and its four IR variants pass the
 slice's 0.6% share.
 
-The top of the current RTL is **not signed off**. Its whole `signoff` run on run 027's
-final database is **SIGNOFF FAIL**: 27 checks pass, and slack (13 of 60 items), clocks
-(clock pin slew at TT on 3 pins) and record (figures of the new mode, renewed since with
-`--record`) fail. The two slack misses are single endpoints: func setup -3.9 ps at SS on
-`u_slice_7/core_valid[0]`, and hold -14.9 to -16.1 ps at the scan input of
-`u_crossbar.u_source_0.u_midpoint_skid.skid_data[34]_reg` in all four modes (Status,
-below). Run 025's top, of the RTL before the two fixes, was the last to pass (SIGNOFF
-PASS, 29 checks, at commit 22756c6); it does not hold the fixes.
+The top of the current RTL is **not signed off**. Its whole recorded `signoff` run on run
+028's final database is **SIGNOFF FAIL**: 27 checks pass, slack is open (5 of 60 items
+fail, each on its pending row) and clocks fails only because its pending row for the clock
+pin slew is now met (the row is removed since). The slack misses: func setup -19.3 ps at
+SS on `u_slice_7/core_valid[0]` from `core_valid[28]`, and hold -13.1 ps at FF at the scan
+input of `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg` in all four modes, 4 endpoints
+each (Status, below). Run 025's top, of the RTL before the two fixes, was the last to pass
+(SIGNOFF PASS, 29 checks, at commit 22756c6); it does not hold the fixes.
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -58,20 +62,20 @@ are recorded in [runs/](runs/runs.rst).
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 027 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 027 (`make slice-check`) |
 | Placed WNS, top | at least -59 ps | +56.4 ps | run 027 |
-| Setup and hold, top, every mode and corner | met | sign-off slack fails 13 of 60 items: func setup -3.9 ps at SS (`core_valid[28]` to `u_slice_7/core_valid[0]`, 1 of 16,465 endpoints); hold -14.9 ps (SS) to -16.1 ps (FF) at `u_crossbar.u_source_0.u_midpoint_skid.skid_data[34]_reg/SI` from `main_data[74]_reg` in func, shift, capture and scan_enable, each 1 endpoint. Every other endpoint meets: flow setup at least +93.9 ps in the test modes, hold at least +5.0 ps at FF | run 027, sign-off and `make reports` |
-| Scan enable, top (`scan_enable` mode) | met, two dead cycles, one phase step outside | setup +3,429.3 ps at SS (`u_slice_3/scan_en`), hold +876.0 ps at FF; tree 4,022.7 ps insertion, 3,972.5 ps spread at SS | run 027, `make reports` and a timer session |
-| `clk_core` to `clk_axi` skew at the ports | stated in the integration notes | 14.0 ps late and 16.8 ps early tolerated (crossing slack: core to AXI +597.3 ps setup, +14.0 ps hold; AXI to core +695.9 ps, +16.8 ps) | run 027, `make reports` |
-| Routing, top | 0 markers | 0 markers after the route (2,530 s on 12 threads) and after the ECO's whole route (2,574 s); sign-off routing: PASS, 6 of 6 items | run 027 |
-| Slew, top | Liberty's 0.32 ns | 5 pins over after the ECO's route (at most 343.2 ps), all taken under the limit by the threshold-voltage stage (INVx2 to LVT); sign-off electrical: PASS, 25 of 25 items | run 027 |
-| Hold buffers, top | under 8% of cell area | 6.61% (slice 5.27%) | run 027, `make check-hold-buffers` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | core 94.4 ps, shift phases at most 88.3 ps: PASS | run 027, `make check-clock-skew` |
-| SLVT share, top | at most 28% | 0.04% (slice 0.17%) | run 027, `make check-vt-share` |
-| IR drop and power, top | 1.8% share at 1x load | windowed variants, each slice at its own variant's power: func SS 1.023% VDD, 0.957% VSS (267.9 mW); func FF 0.861%, 0.805% (341.0 mW); shift SS 0.287%, 0.267% (74.8 mW); shift FF 0.243%, 0.226% (95.3 mW): all pass; the whole run's power and ir (func at TT, 287.9 mW): pass | run 027, `signoff/ir`, 21e7600 |
-| DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 027, sign-off |
-| Clocks, top | port registers near the mean arrival, clock slew | clocks: FAIL, 34 of 38 items: clock pin slew 66.2 ps at TT (limit 60 ps) at `u_crossbar.u_source_6.u_input_skid.main_valid_reg/CLK`, 3 of 5,542 pins over, in every mode; the port register items pass | run 027, sign-off |
-| Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25%, shift simulation passes on the final netlist | run 027 |
-| Flat timing through the hierarchy | met | func SS setup -29.8 ps at `u_slice_7/u_input.port_count[43]_reg/D` (the path of the sign-off setup miss), hold -14.9 ps (SS) and -16.1 ps (FF) at the sign-off hold endpoint in every mode; shift, capture and scan_enable setup +146.3 ps: FAIL | run 027, `make check-flat-timing` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF FAIL** (27 passed; slack, clocks, record failed); run 025 (RTL before the fixes): SIGNOFF PASS, 29 passed, at 22756c6 | run 027, 792b93d (slice), e15c89f (top) |
+| Setup and hold, top, every mode and corner | met | sign-off slack fails 5 of 60 items: func setup -19.3 ps at SS (`core_valid[28]` to `u_slice_7/core_valid[0]`, 1 of 16,465 endpoints); hold -13.1 ps at FF at `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg/SI` from `skid_data[74]_reg` in func, shift, capture and scan_enable, 4 endpoints each (25.7 ps in all). Hold at SS passes in every mode (flow +18.4 ps); test-mode setup at SS +88.3 ps (flow) | run 028, sign-off and `8_report.tcl` |
+| Scan enable, top (`scan_enable` mode) | met, two dead cycles, one phase step outside | setup +3,429.3 ps at SS (`u_slice_3/scan_en`), hold +876.0 ps at FF (run 027, a timer session); tree 4,005.9 ps insertion, 3,955.7 ps spread at SS (run 028; 4,022.7 ps in run 027) | runs 027 and 028, `make reports` |
+| `clk_core` to `clk_axi` skew at the ports | stated in the integration notes | 14.4 ps late and 14.7 ps early tolerated (crossing slack: core to AXI +592.0 ps setup, +14.4 ps hold; AXI to core +698.4 ps, +14.7 ps) | run 028, `make reports` |
+| Routing, top | 0 markers | 0 markers after the route (2,530 s on 12 threads, run 027), after the timing ECO's whole route (2,574 s, run 027) and after the last-violation ECO's route of every signal net (3,706 s, run 028); sign-off routing: PASS, 6 of 6 items | runs 027 and 028 |
+| Slew, top | Liberty's 0.32 ns | sign-off electrical: PASS, 25 of 25 items (the threshold-voltage stage takes 5 drivers to LVT after the timing ECO's route) | run 028 |
+| Hold buffers, top | under 8% of cell area | 6.67% (slice 5.27%) | run 028, `make check-hold-buffers` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 93.8 ps, shift phases at most 90.2 ps: PASS | run 028, `make check-clock-skew` |
+| SLVT share, top | at most 28% | 0.04% (slice 0.17%) | run 028, `make check-vt-share` |
+| IR drop and power, top | 1.8% share at 1x load | windowed variants, each slice at its own variant's power: func SS 1.023% VDD, 0.957% VSS (267.9 mW); func FF 0.861%, 0.805% (341.0 mW); shift SS 0.287%, 0.267% (74.8 mW); shift FF 0.243%, 0.226% (95.3 mW): all pass; the whole run's power and ir (func at TT, 287.9 mW): pass | run 028, `signoff/ir`, 21e7600 |
+| DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 028, sign-off |
+| Clocks, top | port registers near the mean arrival, clock slew | clocks: 38 of 39 items pass, clock pin slew among them; the one failing item says that nothing fails under the pending row for the slew, which is removed since (run 027 read 66.2 ps at TT on 3 pins; the last-violation ECO gave the two leaf nets with pins over 54 ps a second driver) | run 028, sign-off |
+| Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 028's final netlist | runs 027 and 028 |
+| Flat timing through the hierarchy | met | func SS setup -43.3 ps at `u_slice_7/u_input.port_count[10]_reg/D` (the core port path of the sign-off setup miss), hold -13.1 ps at FF at the sign-off hold endpoint in every mode; shift, capture and scan_enable setup +139.0 ps: FAIL | run 028, `make check-flat-timing` |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF FAIL** (27 passed; clocks failed on its stale pending row; slack open; record written with `--record`); run 025 (RTL before the fixes): SIGNOFF PASS, 29 passed, at 22756c6 | run 027, 792b93d (slice); run 028, 6b629c0 (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
@@ -110,27 +114,39 @@ Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset
   rises after a reset, results that wait for a granule, and a table of status latencies
   in `clk_core` cycles.
 
-Open, from run 027's final top database unless named:
-- Top slack in sign-off (two endpoints). Func setup misses by 3.9 ps at SS on
-  `u_slice_7/core_valid[0]`, a core port input behind a hold buffer of the ECO's func
-  repair, and hold misses by 14.9 ps (SS) to 16.1 ps (FF) at the scan input of
-  `u_crossbar.u_source_0.u_midpoint_skid.skid_data[34]_reg` from `main_data[74]_reg` of
-  the same skid, in all four modes. The ECO's repair met every mode on the routing stage's
-  wires (setup +21.7 ps, hold +5.0 ps), and its whole route moved these paths by about
-  40 ps and 21 ps. The only stage after that route, the threshold-voltage stage, swaps
-  flavors and adds no buffer: it took the setup path from -18.0 to -3.9 ps, and its RVT
-  swap of `main_data[74]_reg` (-16.1 to -8.1 ps in its own session) did not reach the final
-  database, for a reason not read. The flow's shift-mode sessions leave registers behind
-  clock gates unclocked (OpenSTA passes no edge through a gate whose SE is held at 1), so
-  only sign-off showed this path in shift mode. The next step is a scripted ECO on the
-  routed database that adds hold buffers and routes only their nets.
-- Top clock pin slew at TT: 66.2 ps at `u_crossbar.u_source_6.u_input_skid.main_valid_reg/CLK`,
-  3 of 5,542 pins over the 60 ps limit after the ECO's whole route (sign-off clocks).
-- Flat timing (`make check-flat-timing`): func SS setup -29.8 ps on the path of the
-  sign-off setup miss, 25.9 ps worse because the slice's timing view gives its input checks
-  without the derate on the slice's own tree (run 026), and hold -16.1 ps at the sign-off
-  hold endpoint.
-- The scan enable trees are chains of slew-repair buffers, 4,022.7 ps at the top and
+Closed in run 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)):
+- The threshold-voltage stage keeps its swaps (commit e10b6a6): a later path through a
+  swapped instance no longer takes the path report's old master as the cell to go back
+  to. Run 027's RVT swap of `main_data[74]_reg` now stays (hold -16.1 to -8.1 ps).
+- A last-violation ECO stage (`flow/top/7_fix.tcl`, commit 6b629c0) runs on the
+  threshold-voltage stage's routed database. It gave the two leaf nets whose clock pins
+  read over 54 ps at TT a second driver, and the top's clock pin slew now passes in
+  sign-off (run 027: 66.2 ps on 3 pins). Run 027's hold endpoint at
+  `u_crossbar.u_source_0.u_midpoint_skid.skid_data[34]_reg/SI` now meets in every mode.
+
+Open, from run 028's final top database unless named:
+- Top slack in sign-off. Func setup misses by 19.3 ps at SS on `u_slice_7/core_valid[0]`
+  from `core_valid[28]`, and hold misses by 13.1 ps at FF at the scan input of
+  `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg` from `skid_data[74]_reg` of the same
+  skid, 4 endpoints in each of the four modes (8.0, 2.9 and 1.8 ps for the others). The
+  last-violation ECO's steps met every mode at the 5 ps hold margin on the earlier wires
+  (func setup +1.1 ps), and two things undid it:
+  - its capture-mode hold repair at FF, a session that sees no setup at SS, put an RVT
+    hold buffer (50.9 ps at SS) on the core port path from which its func step had just
+    taken an LVT one;
+  - its route had to route every signal net again. Keeping every untouched wire, the
+    detailed router met about 600 markers in its first iteration and stopped at DRT-1231
+    on an untouched scan input in its third, twice (and again with the 170 nets near the
+    changed cells routed too); the incremental global router left the touched nets
+    unrouted in a fresh session. Routing every signal net moved the worst hold path by 18.1 ps.
+  The next step is a hold repair in the test modes guarded by the functional setup at SS
+  (as the threshold-voltage stage guards its swaps), and a route that keeps the
+  untouched wires, so that the ECO's margins hold.
+- Flat timing (`make check-flat-timing`): func SS setup -43.3 ps on the core port path
+  of the sign-off setup miss, 24.0 ps worse because the slice's timing view gives its input
+  checks without the derate on the slice's own tree (run 026), and hold -13.1 ps at FF at
+  the sign-off hold endpoint.
+- The scan enable trees are chains of slew-repair buffers, 4,005.9 ps at the top and
   1,931.6 ps in the slice at SS, so the tester stops the clocks for two periods around a
   change. Balanced trees would allow one dead cycle; building them reruns both levels from
   placement.
@@ -138,24 +154,33 @@ Open, from run 027's final top database unless named:
   RTL, whose `scan_out` is tied to 0, and a bench that forces their pins fails the design
   check, so only the 937 flops of the column 0 top segments of 5,542 top scan flops carry
   the pattern; the others hold a constant while their clocks toggle.
-- This run built both levels from an empty `build/` on the build machine with `make
+- Run 027 built both levels from an empty `build/` on the build machine with `make
   slice`, the slice's sign-off, `make top`, the top's sign-off, the IR variants, `make
-  own-checks` and `make reports`, in that order, and not as one `make signoff` from a
-  clean clone. The hand-off views (`make handoff`) were not rebuilt from it; the chain
-  definitions in `handoff/` were.
+  own-checks` and `make reports`, in that order, and run 028 the top again from its
+  threshold-voltage stage with `make top`, then the same runs; neither was one `make
+  signoff` from a clean clone. Run 028's last-violation ECO ran its route step by hand
+  once, after a change to that step alone, on the outputs of the stage's earlier steps
+  (section 3 of its record). The hand-off views (`make handoff`) were built from run 028's
+  databases (the manifest names commit 6b629c0 with uncommitted document edits); the
+  chain definitions in `handoff/` are unchanged by it.
 - The latency monitors (`make ci-latency`) probe signals inside the slices' accumulators,
   so they run on the RTL only.
 - The floorplan drop estimate (`scripts/ir_estimate.tcl`) compares with a 2.0% share in
   `flow/top/settings.tcl`, not the locked 1.8%; at 1.8% its VSS estimate (1.83%) would stop
   the flow, though sign-off's ir reads at most 1.023%.
 
-The top's sign-off draw of run 027 leaves three mutant survivors. A bank clock inversion
+The top's sign-off draws of runs 027 and 028 leave three mutant survivors. A bank clock inversion
 only moves a read that no later cycle repeats on the same bank, and a drain slot select
 (`~in_word[0]` stuck at 1 in `rdu_drain.sv`) only loads a beat register with the value it
-already holds, so no test from the ports can see either. The third is new in this draw:
-`mid_exp[0]` stuck at 0 in the logic of `exp_up2` of a slice's final adder
-(`u_slice_1.u_tree.gen_lane[1].u_final`). No test for it has been written yet, and
-whether the ports can see it was not worked out.
+already holds, so no test from the ports can see either. The third, also in run 025's
+draw, is `mid_exp[0]` stuck at 0 in the logic of `exp_up2` of a slice's final adder
+(`u_slice_1.u_tree.gen_lane[1].u_final`, `rtl/slice/rdu_fp32_add.sv`). `exp_up2` is
+selected only when the far path's sum carries (`far_carry`) and its rounding carries too
+(`round_carry`), and the two never hold together: with equal exponents `far_sum` is
+8 (Mb + Ms), at most 2^28 - 16, so its top 24 bits are all ones only at that maximum,
+where the guard bit is 0 and nothing rounds; with unequal exponents the aligned operand
+is below 2^26 and the sum below 2^27 + 2^26. No input can select the mutated value, so
+no test can see it. This is an argument from the RTL; no proof tool was run on it.
 
 The slice RTL's assertions (`rdu_drain.sv`, `rdu_accum.sv`) assume that the
 reset-state register reads high before any reset: from a random start they can fire
@@ -173,7 +198,7 @@ package `rumur`, which it installs when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl`, `tests/cases/vt_guard_fault.tcl`), side by side (about 15 minutes) |
+| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl` on `7_eco.tcl` and `7_fix.tcl`, `tests/cases/vt_guard_fault.tcl`), side by side (about 15 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports |
