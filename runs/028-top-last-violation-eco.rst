@@ -66,10 +66,12 @@ touched nets alone. Three ways were tried on this database:
    keep every untouched wire 618 markers after the first detailed iteration (129 M1 and 407 M2
                              spacing), 539 after the second; DRT-1231 on
                              u_crossbar.u_source_4.u_input_skid.main_data[28]_reg/SI (an
-                             untouched flop, no new cell within 4 um) in the third; the retry
+                             untouched flop; no new cell within 4 um of it along its row and
+                             1 um across) in the third; the retry
                              with that net's wire destroyed met 1,157 markers and was stopped
    the same, with the 170    982 markers after the first iteration; DRT-1231 on the same pin
-   nets whose M1/M2 wires    in the third iteration, twice; stopped
+   nets whose M1/M2 wires    in the third iteration; the retry met 1,156 markers at half of
+                             its first iteration and was stopped
    pass within 0.2 um of a
    changed cell
 

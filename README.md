@@ -103,8 +103,8 @@ Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset
 - The scan enable has a tester rule (two dead cycles around a change, integration notes
   section 5, chain definitions) and a `scan_enable` constraint mode at both levels,
   asserted by the bench. The slice meets it in sign-off, and at the top every scan enable
-  path meets it (+3,429.3 ps setup at SS); the top's mode fails only at the hold endpoint
-  that all its modes share.
+  path meets it (run 027: +3,429.3 ps setup at SS); the top's mode fails only at the FF
+  hold endpoints that every mode shares (Open, below).
 - The IR variants count their load over a window: the shift variants over 2,000 test
   periods after the chains are loaded, the functional ones over the 3,000 steady cycles.
   The four slice variants were run again and pass.
@@ -136,9 +136,9 @@ Open, from run 028's final top database unless named:
     taken an LVT one;
   - its route had to route every signal net again. Keeping every untouched wire, the
     detailed router met about 600 markers in its first iteration and stopped at DRT-1231
-    on an untouched scan input in its third, twice (and again with the 170 nets near the
-    changed cells routed too); the incremental global router left the touched nets
-    unrouted in a fresh session. Routing every signal net moved the worst hold path by 18.1 ps.
+    on an untouched scan input in its third, in both of two trials (the second with the
+    170 nets near the changed cells routed too); the incremental global router left the
+    touched nets unrouted in a fresh session. Routing every signal net moved the worst hold path by 18.1 ps.
   The next step is a hold repair in the test modes guarded by the functional setup at SS
   (as the threshold-voltage stage guards its swaps), and a route that keeps the
   untouched wires, so that the ECO's margins hold.
