@@ -47,9 +47,9 @@ are recorded in [runs/](runs/runs.rst).
 |---|---|---|---|
 | Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, slice sign-off of run 027, 792b93d |
 | Beat time per core port | 4/LANES cycles | 2.00 cycles at LANES = 2 and 4.00 at LANES = 1, all 32 ports (`make ci-lanes`) | 4c2d806 |
-| Bench runs on RTL and netlists | all pass | slice: bench 15 of 15, gatesim 24 of 24 on the synthesized and final slice netlists; top: bench 18 of 18 on RTL, gatesim 24 of 24 on the synthesized and final top netlists | run 027, 792b93d; run 027, e15c89f (top) |
+| Bench runs on RTL and netlists | all pass | slice: bench 15 of 15, gatesim 24 of 24 on the synthesized and final slice netlists; top: bench 18 of 18 on RTL, gatesim 24 of 24 on the synthesized and final top netlists | run 027, 792b93d; run 028, 6b629c0 (top) |
 | Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 027, 792b93d |
-| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top 93.3% and 95% (three survivors, see below) | run 027, 792b93d (slice), e15c89f (top) |
+| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top 93.3% and 95% (three survivors, see below) | run 027, 792b93d (slice); run 028, 6b629c0 (top) |
 | Slice cells at first synthesis | nearest 24,000 | 29,316 at LANES 2 (18,557 at 1) | run 027; run 001 |
 | Setup and hold, slice, every mode and corner | met | setup +38.5 ps (func SS), hold +6.9 ps (FF), sign-off, four modes | run 027, 792b93d |
 | Scan enable, slice (`scan_enable` mode) | met with half the period outside, single cycle | setup +436.6 ps (SS), hold +6.9 ps (FF), sign-off; tree 1,931.6 ps insertion and 1,800.4 ps spread at SS (`make reports`) | run 027, 792b93d |
