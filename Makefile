@@ -66,11 +66,14 @@ ci-lanes:
 
 # The ECO stages' report readers (the timing ECO, the threshold-voltage ECO)
 # must stop on a timing or slew report that they cannot read, or that
-# lists no path while setup misses (stand-ins for the timer).
+# lists no path while setup misses (stand-ins for the timer); the
+# last-violation ECO's parasitic filter must stop on a SPEF line that it
+# cannot read.
 ci-guards:
 	tclsh tests/cases/eco_guard_fault.tcl
 	tclsh tests/cases/eco_guard_fault.tcl fix
 	tclsh tests/cases/vt_guard_fault.tcl
+	python3 tests/cases/spef_current_fault.py
 
 # ---------------------------------------------------------------------------
 # Pictures for the documents

@@ -1,32 +1,37 @@
 # ============================================================================
 # 7_fix.tcl : sternway_rdu last-violation ECO on the routed top
 # ============================================================================
-# The timing ECO (7_eco.tcl) ends in a route of the whole design, which
-# moves paths by tens of picoseconds, and the threshold-voltage stage after
-# it (7_vt.tcl) swaps flavors and adds no cell. In run 027 that left a hold
-# miss of -16.1 ps at FF on a scan input, a setup miss of -3.9 ps at SS on
-# a core port behind a hold buffer, and three register clock pins over the
-# 60 ps slew limit at TT on one leaf net of the core tree. This stage mends
-# what the threshold-voltage stage leaves, on its routed database, and
-# routes only the nets that it touches; every other wire stays as it is.
+# The timing ECO (7_eco.tcl) ends in a route of the whole design, and the
+# threshold-voltage stage after it (7_vt.tcl) swaps flavors and adds no
+# cell. This stage mends the setup, hold and clock pin slew misses that
+# are left, on a routed database. It runs twice: as 7_fix on 7_vt.odb and
+# as 7_fix2 on 7_fix.odb (FIX_STAGE), so that the second round starts from
+# parasitics extracted on the wires of the first.
 #
 # One step a session:
-#   extract        parasitics and cell places of the threshold-voltage
-#                  stage's database
+#   extract        parasitics and cell places of the source database
 #   clock_slew     clock sink pins over the slew target at TT
 #   slack_MODE_CORNER
 #                  hold slack through every hold buffer in each test mode,
-#                  at SS and at FF
+#                  at SS and at FF, on the stage's current database: once
+#                  before the repair steps and once after them
 #   func           functional mode at SS and FF: each clock net with sinks
 #                  over the slew target gets a second driver beside the
 #                  far sinks; hold buffers on paths that miss setup at SS
 #                  are taken out where every mode keeps the hold margin;
 #                  then hold repair
 #   MODE_CORNER    hold repair in each test mode at SS and at FF
+#   setup_vt       functional mode at SS and FF: hold buffers on paths
+#                  that still miss setup at SS get the next faster flavor
+#                  where every mode keeps the hold margin
 #   route          the touched nets lose their wires and get global
-#                  routes; every other net keeps its wires and global
-#                  routes; then a detailed route, which routes the nets
-#                  without wires, and fill
+#                  routes; the detailed route then routes them, and fill
+#
+# Every session times the nets whose pins its earlier steps changed on the
+# placement estimate, and every other net on the source database's
+# extraction (spef_current.py). The estimate does not see the detour that
+# the route of a changed clock net can take, which is why a second round
+# runs on extracted wires.
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
@@ -34,13 +39,18 @@ source flow/top/closure.tcl
 source flow/top/eco.tcl
 
 set step $::env(ECO_STEP)
-set source_db $build_dir/7_vt.odb
-set spef_file $build_dir/7_fix.in.spef
-set places_file $build_dir/7_fix.places.tsv
-set current_file $build_dir/7_fix.current
-set rewired_file $build_dir/7_fix.rewired.txt
-set slew_file $build_dir/7_fix.clock_slew.tsv
-set unbuffer_file $build_dir/7_fix.unbuffer.tsv
+set stage [expr {[info exists ::env(FIX_STAGE)] ? $::env(FIX_STAGE) : "7_fix"}]
+if {![dict exists {7_fix 7_vt 7_fix2 7_fix} $stage]} {
+  utl::error FLW 332 "unknown stage $stage: 7_fix or 7_fix2"
+}
+set source_db $build_dir/[dict get {7_fix 7_vt 7_fix2 7_fix} $stage].odb
+set spef_file $build_dir/$stage.in.spef
+set places_file $build_dir/$stage.places.tsv
+set current_file $build_dir/$stage.current
+set rewired_file $build_dir/$stage.rewired.txt
+set slew_file $build_dir/$stage.clock_slew.tsv
+set unbuffer_file $build_dir/$stage.unbuffer.tsv
+set swap_file $build_dir/$stage.setup_vt.tsv
 set test_modes {capture shift scan_enable}
 # Sign-off's clock pin slew limit at TT, and the target that this stage
 # keeps under it
@@ -66,17 +76,46 @@ proc set_current_db {name} {
   close $handle
 }
 
-# The SDC measures the tree on the wires that are loaded when it is read,
-# so the SPEF comes first and again after it (as in 7_eco.tcl).
+# The source database's parasitics, less the nets whose pins this stage's
+# earlier steps changed (spef_current.py), which are timed on the
+# placement estimate. The SDC measures the tree on the wires that are
+# loaded when it is read, so the parasitics come first and again after it
+# (as in 7_eco.tcl).
+proc current_spef {} {
+  global block build_dir stage step spef_file
+  set pins_file $build_dir/$stage.$step.pins.tsv
+  set handle [open $pins_file w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins [list [$net getName]]
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    puts $handle [join $pins "\t"]
+  }
+  close $handle
+  set current $build_dir/$stage.$step.spef
+  set message [exec python3 flow/top/spef_current.py $spef_file $pins_file $current \
+    $build_dir/$stage.$step.estimated.tsv]
+  utl::info FLW 333 $message
+  file delete $pins_file
+  return $current
+}
+
 proc read_timing {mode corners} {
-  global spef_file
+  set current [current_spef]
+  estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $spef_file
+    read_spef -corner $corner $current
   }
   read_propagated_sdc $mode
   foreach corner $corners {
-    read_spef -corner $corner $spef_file
+    read_spef -corner $corner $current
   }
+  file delete $current
 }
 
 proc is_hold_buffer {name} {
@@ -175,11 +214,11 @@ if {$step eq "clock_slew"} {
 # ===========================================================================
 if {[regexp {^slack_(.+)_(slow|fast)$} $step -> mode corner]} {
   read_top_corner $corner
-  read_db $source_db
+  read_db [current_db]
   set block [ord::get_db_block]
   set_top_parasitics
   read_timing $mode [list $corner]
-  set handle [open $build_dir/7_fix.$step.tsv w]
+  set handle [open $build_dir/$stage.$step.tsv w]
   set count 0
   foreach inst [get_cells -quiet hold*] {
     set name [get_full_name $inst]
@@ -198,7 +237,7 @@ if {[regexp {^slack_(.+)_(slow|fast)$} $step -> mode corner]} {
 # as having no slack: the flow's shift sessions pass no clock edge through
 # a clock gate whose test enable is held at 1, where sign-off does.
 proc test_mode_hold_slacks {} {
-  global build_dir test_modes
+  global build_dir stage test_modes
   set sessions {}
   foreach mode $test_modes {
     lappend sessions slack_${mode}_slow slack_${mode}_fast
@@ -206,7 +245,7 @@ proc test_mode_hold_slacks {} {
   set slack {}
   set seen {}
   foreach session $sessions {
-    set file_name $build_dir/7_fix.$session.tsv
+    set file_name $build_dir/$stage.$session.tsv
     if {![file exists $file_name]} {
       utl::error FLW 303 "no hold slack file $file_name"
     }
@@ -265,11 +304,12 @@ proc add_rewired {name} {
 # ===========================================================================
 # Clock slew: a second driver beside the far sinks
 # ===========================================================================
-# Run 027's leaf net clknet_2_2_0_clk_column[2]_regs runs 60 um from its
-# BUFx12 to two skid registers of u_crossbar.u_source_6, whose clock pins
-# read 66.2 ps at TT; a larger driver does not shorten the wire. A copy of
-# the driver on the same input net, placed at the sinks over the target,
-# takes them over, so they stay at the same depth of the tree.
+# A leaf net whose far sinks read over the slew target at TT gets a copy
+# of its driver on the same input net, placed at those sinks, which it
+# takes over, so they stay at the same depth of the tree; a larger driver
+# does not shorten the wire. The input net then also runs to the copy, and
+# its route can delay the input net's other sinks by tens of picoseconds,
+# which this round's sessions estimate only (see the head of this file).
 proc clone_clock_drivers {} {
   global block slew_file
   set dbu [$block getDbUnitsPerMicron]
@@ -334,15 +374,10 @@ proc clone_clock_drivers {} {
   return $count
 }
 
-# Takes out hold buffers on the worst path to each endpoint that misses
-# setup at SS, nearest the path's start first, while the path keeps the
-# hold margin in func (both corners loaded) and in every test mode at both
-# corners, counting what each buffer taken out before it on the same path
-# has cost. It stops on a path once the buffers taken out give back its
-# miss at SS.
-proc remove_setup_hold_buffers {} {
-  global eco_setup_margin eco_hold_margin unbuffer_file
-  set test_slack [test_mode_hold_slacks]
+# The worst path to each endpoint under the setup margin, as a list of
+# {endpoint slack hold_buffer_output_pins}, from the start of the path on
+proc setup_failing_paths {} {
+  global eco_setup_margin
   set report [list report_checks -path_delay max -slack_max $eco_setup_margin \
     -group_path_count 1000 -endpoint_path_count 1 -format full -digits 2]
   with_output_to_variable text $report
@@ -362,6 +397,19 @@ proc remove_setup_hold_buffers {} {
   if {![llength $path_list] && [lindex [worst_slacks] 0] < $eco_setup_margin} {
     utl::error FLW 311 "setup misses the margin, but the setup report lists no path"
   }
+  return $path_list
+}
+
+# Takes out hold buffers on the worst path to each endpoint that misses
+# setup at SS, nearest the path's start first, while the path keeps the
+# hold margin in func (both corners loaded) and in every test mode at both
+# corners, counting what each buffer taken out before it on the same path
+# has cost. It stops on a path once the buffers taken out give back its
+# miss at SS.
+proc remove_setup_hold_buffers {} {
+  global eco_setup_margin eco_hold_margin unbuffer_file
+  set test_slack [test_mode_hold_slacks]
+  set path_list [setup_failing_paths]
   set removed {}
   set log {}
   foreach entry $path_list {
@@ -417,6 +465,85 @@ proc remove_setup_hold_buffers {} {
     }
   }
   return [llength $names]
+}
+
+# The next faster flavor of a cell, or "" (RVT to LVT, LVT to SLVT)
+proc faster_flavor {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> stem flavor]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavor]
+  return [expr {$next eq "" ? "" : "${stem}_ASAP7_75t_$next"}]
+}
+
+# Hold repair in a test mode at FF sees no setup at SS, and can put a hold
+# buffer on a functional path that then misses setup. On the worst path to
+# each endpoint under the setup margin at SS, each hold buffer, nearest the
+# path's start first, gets its next faster flavor while the path keeps the
+# hold margin: in func, read at the buffer after the swap with both
+# corners loaded, and in every test mode at both corners, from the slack
+# files of the repaired database less the fall of the buffer's early delay
+# that this session reads at FF, with the falls of the swaps before it on
+# the same path. A swap is undone where either falls short, or where it
+# gains nothing at SS. It stops on a path once the swaps give back its miss.
+# A flavor swap changes no wire.
+proc swap_setup_flavors {} {
+  global eco_setup_margin eco_hold_margin swap_file
+  set test_slack [test_mode_hold_slacks]
+  set path_list [setup_failing_paths]
+  set swapped {}
+  set log {}
+  foreach entry $path_list {
+    lassign $entry endpoint slack pin_names
+    set needed [expr {$eco_setup_margin - $slack}]
+    set lost 0.0
+    set gained 0.0
+    foreach pin_name $pin_names {
+      set name [lindex [split $pin_name /] 0]
+      if {[dict exists $swapped $name]} {
+        lassign [dict get $swapped $name] from to fall gain
+        set lost [expr {$lost + $fall}]
+        set gained [expr {$gained + $gain}]
+      }
+    }
+    foreach pin_name $pin_names {
+      if {$gained >= $needed} break
+      set name [lindex [split $pin_name /] 0]
+      if {[dict exists $swapped $name]} continue
+      set inst [get_cells $name]
+      set from [get_property $inst ref_name]
+      set to [faster_flavor $from]
+      if {$to eq ""} continue
+      set early [buffer_delay $inst min]
+      set late [buffer_delay $inst max]
+      replace_cell $inst [lindex [get_lib_cells */$to] 0]
+      # The slack query brings the delays up to date first.
+      set func_slack [get_property [get_pins $pin_name] slack_min]
+      set fall [expr {$early - [buffer_delay $inst min]}]
+      set gain [expr {$late - [buffer_delay $inst max]}]
+      set test [expr {[dict exists $test_slack $name] ? [dict get $test_slack $name] : -1e9}]
+      set left [expr {$test - $lost - $fall}]
+      set action kept
+      if {$gain > 0.0 && $func_slack >= $eco_hold_margin && $left >= $eco_hold_margin} {
+        dict set swapped $name [list $from $to $fall $gain]
+        set lost [expr {$lost + $fall}]
+        set gained [expr {$gained + $gain}]
+        set action swapped
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$from] 0]
+      }
+      lappend log [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s" \
+        $endpoint $name $from $to $needed $func_slack $test $fall $gain $action]
+    }
+  }
+  set handle [open $swap_file w]
+  puts $handle "endpoint\tbuffer\tfrom\tto\tsetup_needed_ps\tfunc_hold_slack_after_ps\ttest_hold_slack_ps\tearly_fall_ps\tlate_gain_ps\taction"
+  foreach line $log {
+    puts $handle $line
+  }
+  close $handle
+  utl::info FLW 334 "setup_vt: [llength $path_list] endpoints below the setup margin; [dict size $swapped] hold buffers on their paths get a faster flavor"
+  return [dict size $swapped]
 }
 
 # ===========================================================================
@@ -475,12 +602,39 @@ if {$step in $repair_steps} {
   lassign [worst_slacks] setup_after hold_after
   utl::info FLW 316 [format "%s after repair: setup %.1f ps, hold %.1f ps, %d hold buffers added" \
     $step $setup_after $hold_after $added]
-  write_step_metrics $build_dir/7_fix.$step.metrics $setup_before $hold_before \
+  write_step_metrics $build_dir/$stage.$step.metrics $setup_before $hold_before \
     $setup_after $hold_after $added
   if {$changed || $step eq "func"} {
     legalize_changes $before
-    write_db $build_dir/7_fix.$step.odb
-    set_current_db $build_dir/7_fix.$step.odb
+    write_db $build_dir/$stage.$step.odb
+    set_current_db $build_dir/$stage.$step.odb
+  }
+  exit
+}
+
+# ===========================================================================
+# Faster flavors on paths that still miss setup
+# ===========================================================================
+if {$step eq "setup_vt"} {
+  read_top_corners
+  read_db [current_db]
+  set block [ord::get_db_block]
+  set_top_parasitics
+  read_timing func {slow fast}
+  lassign [worst_slacks] setup_before hold_before
+  utl::info FLW 314 [format "setup_vt before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+  set swaps 0
+  if {$setup_before < $eco_setup_margin} {
+    set swaps [swap_setup_flavors]
+  }
+  lassign [worst_slacks] setup_after hold_after
+  utl::info FLW 316 [format "setup_vt after %d swaps: setup %.1f ps, hold %.1f ps" \
+    $swaps $setup_after $hold_after]
+  write_step_metrics $build_dir/$stage.$step.metrics $setup_before $hold_before \
+    $setup_after $hold_after 0
+  if {$swaps} {
+    write_db $build_dir/$stage.$step.odb
+    set_current_db $build_dir/$stage.$step.odb
   }
   exit
 }
@@ -497,11 +651,30 @@ set block [ord::get_db_block]
 
 set before [read_places $places_file]
 set after [cell_places]
-set touched {}
-set changed 0
+# A cell whose master changed flavor alone, in place, keeps its layout and
+# its wires; every other new, resized or moved cell is a placed change.
+proc same_footprint {old new} {
+  set strip {_ASAP7_75t_(L|R|SL)$}
+  lassign $old old_master
+  lassign $new new_master
+  regsub $strip $old_master "" old_stem
+  regsub $strip $new_master "" new_stem
+  return [expr {$old_stem eq $new_stem && [lrange $old 1 end] eq [lrange $new 1 end]}]
+}
+set placed_changes {}
+set flavor_swaps 0
 dict for {name entry} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
-  incr changed
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $entry} continue
+    if {[same_footprint [dict get $before $name] $entry]} {
+      incr flavor_swaps
+      continue
+    }
+  }
+  dict set placed_changes $name $entry
+}
+set touched {}
+dict for {name entry} $placed_changes {
   add_inst_nets touched [$block findInst $name]
 }
 set removed 0
@@ -510,6 +683,25 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
+# Nets whose pins the steps changed: the nets of removed buffers that
+# were joined, and every net split or rewired (spef_current.py)
+set step route
+current_spef
+set handle [open $build_dir/$stage.route.estimated.tsv r]
+foreach line [split [string trim [read $handle]] "\n"] {
+  if {$line eq ""} continue
+  set name [lindex [split $line "\t"] 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \[ ] \]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 335 "net $name with changed pins is not in the database"
+  }
+  dict set touched [$net getName] $net
+}
+close $handle
+file delete $build_dir/$stage.route.spef
 if {[file exists $rewired_file]} {
   set handle [open $rewired_file r]
   foreach name [split [string trim [read $handle]] "\n"] {
@@ -523,13 +715,10 @@ if {[file exists $rewired_file]} {
 }
 set touched [dict merge $touched [uncovered_nets]]
 
-# Nets whose wires on the lowest layers pass over or beside a new or
-# resized cell. The detailed router leaves routed nets alone in its first
-# iterations and finds no access point on their pins when it later rips
-# them up (DRT-1231): the first trial on run 027's database met 618
-# markers, most of them M1 and M2 spacing, and stopped in its third
-# iteration at DRT-1231 on a scan input of an untouched flop. These nets
-# are routed again with the touched ones.
+# Clock nets whose wires on the lowest layers pass over or beside a new or
+# resized cell lose their wires too, since the detailed router finds no
+# access point on the pins of wired nets that it rips up later
+# (DRT-1231).
 set near_layers {M1 V1 M2 V2}
 set dbu [$block getDbUnitsPerMicron]
 set near_margin [expr {round(0.2 * $dbu)}]
@@ -537,8 +726,7 @@ set near_margin [expr {round(0.2 * $dbu)}]
 # compared with the boxes of the bins that it spans only
 set bin [expr {2 * $dbu}]
 set bins {}
-dict for {name entry} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+dict for {name entry} $placed_changes {
   set box [[$block findInst $name] getBBox]
   set x0 [expr {[$box xMin] - $near_margin}]
   set y0 [expr {[$box yMin] - $near_margin}]
@@ -568,7 +756,7 @@ set near 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 dict for {name net} [signal_nets] {
-  if {[dict exists $touched $name]} continue
+  if {[dict exists $touched $name] || [$net getSigType] ne "CLOCK"} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set paths [odb::dbWirePathItr]
@@ -596,22 +784,19 @@ dict for {name net} [signal_nets] {
     incr near
   }
 }
-utl::info FLW 331 "$near untouched nets have wires on $near_layers within 0.2 um of a new or resized cell"
-utl::info FLW 319 [format "%d cells new, resized or moved, %d removed; %d nets to route" \
-  $changed $removed [dict size $touched]]
+utl::info FLW 331 "$near untouched clock nets have wires on $near_layers within 0.2 um of a new or resized cell"
+utl::info FLW 319 [format "%d cells new, resized or moved, %d removed, %d flavor swaps in place; %d nets to route" \
+  [dict size $placed_changes] $removed $flavor_swaps [dict size $touched]]
 
 # Global routes: a global route of the whole design gives the touched nets
 # theirs, and every other net gets its own back. (The incremental global
-# router, started in this fresh session with -start_incremental and given
-# the touched nets by taking a pin off each and putting it back, left all
-# of them without a route in the first trial on run 027's database.)
-# The clock nets that the steps did not touch keep their wires, so that
-# the tree's arrivals stay as the repair steps timed them; every signal
-# net and every touched clock net loses its wires. A detailed route that
-# kept every untouched wire met 618 markers in its first iteration on run
-# 027's database, most of them M1 and M2 spacing away from the changed
-# cells, and stopped in its third iteration at DRT-1231 on the scan input
-# of an untouched flop, twice.
+# router, started in a fresh session, leaves the touched nets without a
+# route.) The clock nets that the steps did not touch keep their wires,
+# so that the tree's arrivals stay as the repair steps timed them; every
+# signal net and every touched clock net loses its wires. A detailed route
+# that keeps every untouched wire does not start clean: the router's own
+# check, in a fresh session, finds hundreds of markers on the wires of a
+# database that it routed without one.
 set kept {}
 set rerouted {}
 dict for {name net} [signal_nets] {
@@ -628,8 +813,7 @@ utl::info FLW 329 "wires of [destroy_wires $rerouted] signal and touched clock n
 # A resized or new cell's pins keep no preferred access points from the
 # last detailed route (see 7_eco.tcl's route step).
 set cleared 0
-dict for {name entry} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+dict for {name entry} $placed_changes {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[llength [$iterm getPrefAccessPoints]]} {
       $iterm clearPrefAccessPoints
@@ -644,7 +828,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/7_fix.congestion.rpt
+  -congestion_report_file $build_dir/$stage.congestion.rpt
 dict for {name guides} $kept {
   set_net_guides [$block findNet $name] $guides
 }
@@ -653,13 +837,13 @@ if {[dict size $unguided]} {
   utl::error FLW 320 "[dict size $unguided] nets have a pin outside their global routes, first [lrange [dict keys $unguided] 0 9]"
 }
 
-set drc_file $build_dir/7_fix.drc.rpt
-set route_log $build_dir/7_fix.route.log
+set drc_file $build_dir/$stage.drc.rpt
+set route_log $build_dir/$stage.route.log
 file delete -force $route_log
 route_with_retries $drc_file $route_log 5
 if {![design_is_routed -verbose]} {
-  write_db $build_dir/7_fix.unrouted.odb
-  utl::error FLW 321 "nets are left unrouted after the ECO (database in 7_fix.unrouted.odb)"
+  write_db $build_dir/$stage.unrouted.odb
+  utl::error FLW 321 "nets are left unrouted after the ECO (database in $stage.unrouted.odb)"
 }
 set markers [count_markers $drc_file]
 if {$markers > 0} {
@@ -680,4 +864,4 @@ fill_rows
 global_connect
 require_connected_supplies
 
-save_stage 7_fix
+save_stage $stage

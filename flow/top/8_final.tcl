@@ -5,7 +5,7 @@
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
 
-read_db $build_dir/7_fix.odb
+read_db $build_dir/7_fix2.odb
 
 global_connect
 require_connected_supplies

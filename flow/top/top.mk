@@ -286,68 +286,85 @@ $(TOP_BUILD)/7_vt.odb: $(TOP_BUILD)/7_vt.hash
 
 top-vt: $(TOP_BUILD)/7_vt.odb
 
-# Last-violation ECO on the threshold-voltage stage's routed database
-# (7_fix.tcl): a second driver for clock sinks over the slew target at TT,
-# hold buffers taken out of paths that miss setup, hold repair in every
-# mode, and a route of the touched nets alone. The six slack sessions run
-# three at a time.
+# Last-violation ECO (7_fix.tcl), in two rounds: 7_fix on the
+# threshold-voltage stage's database and 7_fix2 on 7_fix's. Each round: a
+# second driver for clock sinks over the slew target at TT, hold buffers
+# taken out of paths that miss setup, hold repair in every mode, faster
+# flavors on hold buffers of paths that still miss setup, and a route of
+# the touched nets. The six slack sessions run three at a time, before
+# the repair steps and again after them.
 TOP_FIX_SLACK_STEPS := slack_capture_slow slack_shift_slow slack_scan_enable_slow \
   slack_capture_fast slack_shift_fast slack_scan_enable_fast
 TOP_FIX_STEPS := func capture_slow shift_slow scan_enable_slow capture_fast shift_fast scan_enable_fast
 
-$(eval $(call content_stamp,$(TOP_BUILD)/7_fix.hash, \
-  $(TOP_BUILD)/7_vt.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYP) \
-  flow/top/7_fix.tcl flow/top/eco.tcl flow/top/fill.tcl $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) \
-  $(COMMON_TCL), \
-  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
-
-$(TOP_BUILD)/7_fix.odb: $(TOP_BUILD)/7_fix.hash
-	@mkdir -p $(TOP_LOGS)
-	@for step in extract clock_slew; do \
-	  log=$(TOP_LOGS)/7_fix_$$step.log; \
-	  echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
-	  if ! $(TOP_ENV) SLICE_LIB_TYP=$(TOP_SLICE_LIB_TYP) ECO_STEP=$$step \
-	      $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1; then \
-	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
-	  fi; \
-	  grep -h "FLW-0301" $$log || true; \
-	done
+# $(call fix_slack_steps,STAGE)
+define fix_slack_steps
 	@set -- $(TOP_FIX_SLACK_STEPS); \
-	while [ $$# -gt 0 ]; do \
+	while [ $$$$# -gt 0 ]; do \
 	  pids=""; batch=""; \
-	  for step in $$1 $$2 $$3; do \
-	    log=$(TOP_LOGS)/7_fix_$$step.log; batch="$$batch $$step"; \
-	    echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
-	    $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1 & \
-	    pids="$$pids $$!"; \
+	  for step in $$$$1 $$$$2 $$$$3; do \
+	    log=$(TOP_LOGS)/$(1)_$$$$step.log; batch="$$$$batch $$$$step"; \
+	    echo "run  FIX_STAGE=$(1) ECO_STEP=$$$$step flow/top/7_fix.tcl  > $$$$log"; \
+	    $(TOP_ENV) FIX_STAGE=$(1) ECO_STEP=$$$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$$$log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
 	  done; \
-	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	  if [ $$failed -ne 0 ]; then \
-	    for step in $$batch; do tail -n 5 $(TOP_LOGS)/7_fix_$$step.log; done; \
+	  failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	  if [ $$$$failed -ne 0 ]; then \
+	    for step in $$$$batch; do tail -n 5 $(TOP_LOGS)/$(1)_$$$$step.log; done; \
 	    echo "failed: a slack step of 7_fix.tcl"; exit 1; \
 	  fi; \
 	  shift 3; \
 	done
-	@for step in $(TOP_FIX_STEPS); do \
-	  log=$(TOP_LOGS)/7_fix_$$step.log; \
-	  echo "run  ECO_STEP=$$step flow/top/7_fix.tcl  > $$log"; \
-	  start=$$(date +%s); \
-	  if ! $(TOP_ENV) ECO_STEP=$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$log 2>&1; then \
-	    tail -n 40 $$log; echo "failed: see $$log"; exit 1; \
-	  fi; \
-	  grep -h "FLW-0309\|FLW-0312\|FLW-0314\|FLW-0315\|FLW-0316" $$log || true; \
-	  echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $$log; \
-	done
-	$(call run_logged,$(TOP_LOGS)/7_fix_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
-	  ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_fix.tcl)
+endef
 
-top-fix: $(TOP_BUILD)/7_fix.odb
+# $(call fix_stage,STAGE,SOURCE_ODB)
+define fix_stage
+$$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).hash, \
+  $(2) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYP) \
+  flow/top/7_fix.tcl flow/top/spef_current.py flow/top/eco.tcl flow/top/fill.tcl \
+  $(TOP_CLOSURE) $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(OPENROAD_VERSION) threads $(TOP_THREADS) route threads $(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
+	@mkdir -p $(TOP_LOGS)
+	@for step in extract clock_slew; do \
+	  log=$(TOP_LOGS)/$(1)_$$$$step.log; \
+	  echo "run  FIX_STAGE=$(1) ECO_STEP=$$$$step flow/top/7_fix.tcl  > $$$$log"; \
+	  if ! $(TOP_ENV) SLICE_LIB_TYP=$(TOP_SLICE_LIB_TYP) FIX_STAGE=$(1) ECO_STEP=$$$$step \
+	      $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$$$log 2>&1; then \
+	    tail -n 40 $$$$log; echo "failed: see $$$$log"; exit 1; \
+	  fi; \
+	  grep -h "FLW-0301" $$$$log || true; \
+	done
+$(call fix_slack_steps,$(1))
+	@for step in $(TOP_FIX_STEPS); do \
+	  log=$(TOP_LOGS)/$(1)_$$$$step.log; \
+	  echo "run  FIX_STAGE=$(1) ECO_STEP=$$$$step flow/top/7_fix.tcl  > $$$$log"; \
+	  start=$$$$(date +%s); \
+	  if ! $(TOP_ENV) FIX_STAGE=$(1) ECO_STEP=$$$$step $(OPENROAD) -no_init -exit flow/top/7_fix.tcl > $$$$log 2>&1; then \
+	    tail -n 40 $$$$log; echo "failed: see $$$$log"; exit 1; \
+	  fi; \
+	  grep -h "FLW-0309\|FLW-0312\|FLW-0314\|FLW-0315\|FLW-0316\|FLW-0334" $$$$log || true; \
+	  echo "elapsed_s $$$$(( $$$$(date +%s) - start ))" | tee -a $$$$log; \
+	done
+$(call fix_slack_steps,$(1))
+	$$(call run_logged,$(TOP_LOGS)/$(1)_setup_vt.log,$(TOP_ENV) FIX_STAGE=$(1) \
+	  ECO_STEP=setup_vt $(OPENROAD) -no_init -exit flow/top/7_fix.tcl)
+	@grep -h "FLW-0314\|FLW-0316\|FLW-0334" $(TOP_LOGS)/$(1)_setup_vt.log || true
+	$$(call run_logged,$(TOP_LOGS)/$(1)_route.log,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) \
+	  FIX_STAGE=$(1) ECO_STEP=route $(OPENROAD) -no_init -exit flow/top/7_fix.tcl)
+endef
+
+$(eval $(call fix_stage,7_fix,$(TOP_BUILD)/7_vt.odb))
+$(eval $(call fix_stage,7_fix2,$(TOP_BUILD)/7_fix.odb))
+
+top-fix: $(TOP_BUILD)/7_fix2.odb
 
 # ---------------------------------------------------------------------------
 # 8 Final database, parasitics and timing by mode
 # ---------------------------------------------------------------------------
 $(eval $(call content_stamp,$(TOP_BUILD)/8_final.hash, \
-  $(TOP_BUILD)/7_fix.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
+  $(TOP_BUILD)/7_fix2.odb flow/top/8_final.tcl $(TOP_SETTINGS) $(COMMON_TCL), \
   $(OPENROAD_VERSION) threads $(TOP_THREADS)))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash

@@ -4,8 +4,9 @@
 # tclsh tests/cases/eco_guard_fault.tcl  (ECO_TCL names another copy of the stage)
 # tclsh tests/cases/eco_guard_fault.tcl fix  (the last-violation ECO, 7_fix.tcl)
 #
-# Takes remove_setup_hold_buffers from flow/top/7_eco.tcl (or 7_fix.tcl) as
-# it stands and runs it on stand-ins for the timer, each of which gives a
+# Takes remove_setup_hold_buffers from flow/top/7_eco.tcl (with
+# setup_failing_paths, its path reader, from 7_fix.tcl) as it stands and
+# runs it on stand-ins for the timer, each of which gives a
 # bad report:
 #   empty      setup misses the margin, but the report lists no path
 #   unparsed   a path whose slack line is cut off
@@ -24,21 +25,26 @@ if {[info exists ::env(ECO_TCL)]} {
 set handle [open $source_file r]
 set text [read $handle]
 close $handle
-set start [string first "proc remove_setup_hold_buffers " $text]
-if {$start < 0} {
-  puts "eco_guard_fault: remove_setup_hold_buffers not found in $source_file"
-  exit 1
+# In 7_fix.tcl the path reader is a procedure of its own.
+set procs [dict get {7_eco {remove_setup_hold_buffers}
+  7_fix {setup_failing_paths remove_setup_hold_buffers}} $stage]
+foreach proc_name $procs {
+  set start [string first "proc $proc_name " $text]
+  if {$start < 0} {
+    puts "eco_guard_fault: $proc_name not found in $source_file"
+    exit 1
+  }
+  set definition ""
+  foreach line [split [string range $text $start end] "\n"] {
+    append definition $line "\n"
+    if {[info complete $definition]} break
+  }
+  if {![info complete $definition]} {
+    puts "eco_guard_fault: incomplete definition of $proc_name"
+    exit 1
+  }
+  eval $definition
 }
-set definition ""
-foreach line [split [string range $text $start end] "\n"] {
-  append definition $line "\n"
-  if {[info complete $definition]} break
-}
-if {![info complete $definition]} {
-  puts "eco_guard_fault: incomplete definition of remove_setup_hold_buffers"
-  exit 1
-}
-eval $definition
 
 # Stand-ins for the timer and the logger
 set eco_setup_margin 5.0
