@@ -105,17 +105,27 @@ proc current_spef {} {
   return $current
 }
 
-proc read_timing {mode corners} {
+# The estimator stops a later repair (EST-0104) after an edit of the
+# database that it did not make, such as taking out the fill or adding a
+# clock driver copy: such edits come before the parasitics are read, or
+# are followed by refresh_parasitics.
+proc refresh_parasitics {corners {mode ""}} {
   set current [current_spef]
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $current
   }
-  read_propagated_sdc $mode
-  foreach corner $corners {
-    read_spef -corner $corner $current
+  if {$mode ne ""} {
+    read_propagated_sdc $mode
+    foreach corner $corners {
+      read_spef -corner $corner $current
+    }
   }
   file delete $current
+}
+
+proc read_timing {mode corners} {
+  refresh_parasitics $corners $mode
 }
 
 proc is_hold_buffer {name} {
@@ -546,6 +556,91 @@ proc swap_setup_flavors {} {
   return [dict size $swapped]
 }
 
+# Hold repair, then legalization of the new and resized cells and a new
+# estimate of their nets. The repair judges the paths on parasitics of its
+# own and can end with an endpoint under the margin that this session's
+# timer, on the source extraction and the estimate of the changed nets,
+# reads; such an endpoint gets an RVT hold buffer in front of its pin
+# (mend_hold_endpoints), up to three passes.
+proc repair_hold_passes {corners before} {
+  global eco_hold_margin eco_setup_margin hold_cells
+  if {[lindex [worst_slacks] 1] >= $eco_hold_margin} {
+    return 0
+  }
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  legalize_changes $before
+  refresh_parasitics $corners
+  set passes 0
+  while {$passes < 3} {
+    lassign [worst_slacks] setup hold
+    utl::info FLW 336 [format "hold repair, %d mending passes, legalized: setup %.1f ps, hold %.1f ps" \
+      $passes $setup $hold]
+    if {$hold >= $eco_hold_margin} break
+    incr passes
+    if {![mend_hold_endpoints]} break
+    legalize_changes $before
+    refresh_parasitics $corners
+  }
+  return $passes
+}
+
+# Each endpoint under the hold margin gets an RVT hold buffer in front of
+# its pin, where the pin's setup slack in this session leaves room for
+# the buffer's late delay at SS with the margin (75 ps; HB2xp67 RVT reads
+# about 50 ps at SS). The buffers take the hold buffers' names.
+proc mend_hold_endpoints {} {
+  global block eco_hold_margin eco_setup_margin mend_count
+  if {![info exists mend_count]} {
+    set mend_count 0
+  }
+  set buffer_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+  # The path ends are read out first: an edit of the netlist ends them.
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]] \
+      [sta::time_sta_ui [$path_end slack]]
+  }
+  set inserted 0
+  foreach {pin_name hold} $endpoints {
+    set pin [get_pins $pin_name]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && abs($setup) < 1e20
+        && $setup < $eco_setup_margin + 75.0} {
+      utl::warn FLW 337 [format "hold %.1f ps at %s left: setup slack %.1f ps" $hold $pin_name $setup]
+      continue
+    }
+    incr mend_count
+    set name [format "hold9%05d" $mend_count]
+    set names {}
+    foreach inst [$block getInsts] {
+      dict set names [$inst getName] 1
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add to the name that it is given: the new cell is
+    # found and takes the name.
+    set new {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $names [$inst getName]]} {
+        lappend new $inst
+      }
+    }
+    if {[llength $new] != 1} {
+      utl::error FLW 338 "insert_buffer made [llength $new] cells at $pin_name, not one"
+    }
+    set new [lindex $new 0]
+    if {[$new getName] ne $name} {
+      $new rename $name
+    }
+    incr inserted
+    utl::info FLW 339 [format "%s in front of %s (hold %.1f ps)" $name $pin_name $hold]
+  }
+  return $inserted
+}
+
 # ===========================================================================
 # Repair steps
 # ===========================================================================
@@ -569,20 +664,23 @@ if {$step in $repair_steps} {
   }
   read_db [current_db]
   set block [ord::get_db_block]
-  set_top_parasitics
-  set_cell_choices
-  read_timing $mode $corners
   if {$step eq "func"} {
     remove_fillers
   }
+  set_top_parasitics
+  set_cell_choices
+  read_timing $mode $corners
   set before [read_places $places_file]
+  set start_places [cell_places]
   lassign [worst_slacks] setup_before hold_before
   set buffers_before [hold_buffer_count]
   utl::info FLW 314 [format "%s before repair: setup %.1f ps, hold %.1f ps" $step $setup_before $hold_before]
 
-  set changed 0
   if {$step eq "func"} {
     set clones [clone_clock_drivers]
+    if {$clones} {
+      refresh_parasitics $corners
+    }
     set unbuffered 0
     if {[lindex [worst_slacks] 0] < $eco_setup_margin} {
       set unbuffered [remove_setup_hold_buffers]
@@ -590,15 +688,10 @@ if {$step in $repair_steps} {
     lassign [worst_slacks] setup_now hold_now
     utl::info FLW 315 [format "func after %d clock drivers and %d hold buffers taken out: setup %.1f ps, hold %.1f ps" \
       $clones $unbuffered $setup_now $hold_now]
-    incr changed [expr {$clones + $unbuffered}]
   }
-  if {[lindex [worst_slacks] 1] < $eco_hold_margin} {
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-    set_dont_use [get_lib_cells $hold_cells]
-  }
+  repair_hold_passes $corners $before
   set added [expr {[hold_buffer_count] - $buffers_before}]
-  incr changed [expr {abs($added)}]
+  set changed [expr {[cell_places] ne $start_places}]
   lassign [worst_slacks] setup_after hold_after
   utl::info FLW 316 [format "%s after repair: setup %.1f ps, hold %.1f ps, %d hold buffers added" \
     $step $setup_after $hold_after $added]
@@ -620,19 +713,26 @@ if {$step eq "setup_vt"} {
   read_db [current_db]
   set block [ord::get_db_block]
   set_top_parasitics
+  set_cell_choices
   read_timing func {slow fast}
+  set before [read_places $places_file]
+  set start_places [cell_places]
+  set buffers_before [hold_buffer_count]
   lassign [worst_slacks] setup_before hold_before
   utl::info FLW 314 [format "setup_vt before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
   set swaps 0
   if {$setup_before < $eco_setup_margin} {
     set swaps [swap_setup_flavors]
   }
+  # Functional hold on the places of every step before, with the swaps
+  repair_hold_passes {slow fast} $before
+  set added [expr {[hold_buffer_count] - $buffers_before}]
   lassign [worst_slacks] setup_after hold_after
-  utl::info FLW 316 [format "setup_vt after %d swaps: setup %.1f ps, hold %.1f ps" \
-    $swaps $setup_after $hold_after]
+  utl::info FLW 316 [format "setup_vt after %d swaps and %d hold buffers: setup %.1f ps, hold %.1f ps" \
+    $swaps $added $setup_after $hold_after]
   write_step_metrics $build_dir/$stage.$step.metrics $setup_before $hold_before \
-    $setup_after $hold_after 0
-  if {$swaps} {
+    $setup_after $hold_after $added
+  if {$swaps || [cell_places] ne $start_places} {
     write_db $build_dir/$stage.$step.odb
     set_current_db $build_dir/$stage.$step.odb
   }
