@@ -27,16 +27,16 @@ clk_test_q  200 MHz     the same waveform delayed by 1.25 ns
 ==========  ==========  =================================================================
 
 The skew allowed between the two clock ports follows from the register paths between the
-domains on run 028's final database, whose worst slacks are listed below. A ``clk_axi``
+domains on run 029's final database, whose worst slacks are listed below. A ``clk_axi``
 late by d takes d from the core-to-AXI hold and the AXI-to-core setup slack, and one early
-by d takes it from the other two, so the block tolerates 14.4 ps late and 14.7 ps early,
+by d takes it from the other two, so the block tolerates 14.2 ps late and 17.1 ps early,
 beyond the clocks' own 10 ps hold uncertainty.
 
 ======================  ==============  ==============
 Paths                   Setup, SS       Hold, FF
 ======================  ==============  ==============
-clk_core to clk_axi     +592.0 ps       +14.4 ps
-clk_axi to clk_core     +698.4 ps       +14.7 ps
+clk_core to clk_axi     +594.0 ps       +14.2 ps
+clk_axi to clk_core     +694.7 ps       +17.1 ps
 ======================  ==============  ==============
 
 The AXI4-Lite master must be clocked by the same ``clk_axi`` edge, since the 1,176 ps
@@ -114,8 +114,8 @@ between the capture cycle and the next shift cycle. Phase p then has its next ed
 ps plus p x 1,250 ps after that left-out rise and its last edge 5,000 - p x 1,250 ps
 before it. The ``scan_enable`` constraint mode leaves ``scan_en`` free in test mode and
 times every path from it, to the scan flops, the clock gates and the slices, against this
-window at SS and FF. On run 028's final databases the top's tree reaches its last SE pin
-or slice pin 4,005.9 ps after the port's first stage at SS (spread 3,955.7 ps), and each
+window at SS and FF. On run 029's final databases the top's tree reaches its last SE pin
+or slice pin 4,047.8 ps after the port's first stage at SS (spread 3,997.6 ps), and each
 slice's own tree adds up to 1,931.6 ps. On run 027's, whose tree read 4,022.7 ps, the
 worst path had 3,429.3 ps of setup slack at SS (``u_slice_3``, phase 0) and 876.0 ps of
 hold slack at FF.

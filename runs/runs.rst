@@ -363,3 +363,14 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - 0 (ECO route)
      - 4,630
      - ``028-top-last-violation-eco.rst``
+   * - 029
+     - top
+     - 6d7699a
+     - second round of the last-violation ECO on run 028's routed top (one hold buffer out and 31 in, three of them in front of hold endpoints that repair_timing left; one RVT to LVT swap), the changed nets timed on estimates; route of every signal net again (0 markers, 4,071 s); whole sign-off run: slack passes
+     - +5.3 (func SS, sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 (global route)
+     - 0 (ECO route)
+     - 4,632
+     - ``029-top-second-fix-round.rst``

@@ -26,18 +26,18 @@ sternway_rdu,bench_shift_end_ns,2010
 sternway_rdu,bench_shift_start_ns,10
 sternway_rdu,bench_steady_end_ns,4015.86
 sternway_rdu,bench_steady_start_ns,487.864
-sternway_rdu,cell_area_um2,4629.65
+sternway_rdu,cell_area_um2,4631.83
 sternway_rdu,core_area_um2,134082
 sternway_rdu,die_area_um2,134718
 sternway_rdu,excepted_endpoints,12099
 sternway_rdu,exceptions,16
-sternway_rdu,hold_slack_ns,-0.013076
+sternway_rdu,hold_slack_ns,0.004354
 sternway_rdu,max_delays_ns,8.528
 sternway_rdu,multicycles,8
 sternway_rdu,period_ns,1.176
-sternway_rdu,power_mw,287.857
-sternway_rdu,setup_slack_ns,-0.019334
+sternway_rdu,power_mw,287.858
+sternway_rdu,setup_slack_ns,0.005293
 sternway_rdu,synth_cells,20785
 sternway_rdu,throughput_permille,987.25
 sternway_rdu,timed_endpoints,72403
-sternway_rdu,wire_length_um,471595
+sternway_rdu,wire_length_um,471689

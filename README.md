@@ -8,7 +8,7 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top of run 028: eight slices in two rows with the north row
+The picture shows the routed top of run 029: eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. Below it is the slice of
 run 027, with the notch at the south-east corner and the four banks north of it.
@@ -22,22 +22,21 @@ Both levels were built again from an empty `build/` in run 027
 the RTL of commit 4c2d806 with the `scan_enable` constraint mode and windowed IR loads. Run
 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)) ran the
 top again from its threshold-voltage stage on run 027's routed database, with that stage's
-kept-swap mend and the new last-violation ECO stage (`flow/top/7_fix.tcl`). Slice figures
-are from run 027 (flow of commit e15c89f) and top figures after placement from run 028
-(flow of commit 6b629c0), unless a row names another.
+kept-swap mend and the first round of the last-violation ECO stage (`flow/top/7_fix.tcl`).
+Run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)) ran that
+stage's second round (`7_fix2`) on run 028's routed database, with the stage's mends.
+Slice figures are from run 027 (flow of commit e15c89f) and top figures after placement
+from run 029 (flow of commit 6d7699a), unless a row names another.
 
 The slice is signed off: its whole recorded `signoff` run is **SIGNOFF PASS** (29 checks,
 recorded in `runs/signoff.csv` at commit 792b93d), and its four IR variants pass the
 slice's 0.6% share.
 
-The top of the current RTL is **not signed off**. Its whole recorded `signoff` run on run
-028's final database is **SIGNOFF FAIL**: 27 checks pass, slack is open (5 of 60 items
-fail, each on its pending row) and clocks fails only because its pending row for the clock
-pin slew is now met (the row is removed since). The slack misses: func setup -19.3 ps at
-SS on `u_slice_7/core_valid[0]` from `core_valid[28]`, and hold -13.1 ps at FF at the scan
-input of `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg` in all four modes, 4 endpoints
-each (Status, below). Run 025's top, of the RTL before the two fixes, was the last to pass
-(SIGNOFF PASS, 29 checks, at commit 22756c6); it does not hold the fixes.
+The top is signed off: its whole recorded `signoff` run on run 029's final database is
+**SIGNOFF PASS** (29 checks, recorded in `runs/signoff.csv`; flow of commit 6d7699a), with
+slack passing all 60 items (worst setup +5.3 ps at SS, worst hold +4.4 ps at FF), and its
+four IR variants pass the top's 1.8% share. The project's own flat timing check still fails
+(Status, below).
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -47,9 +46,9 @@ are recorded in [runs/](runs/runs.rst).
 |---|---|---|---|
 | Throughput, unit-wide | at least 950 permille of 16 per cycle | 987 permille (15,796 per 1,000 cycles) | bench `workload`, slice sign-off of run 027, 792b93d |
 | Beat time per core port | 4/LANES cycles | 2.00 cycles at LANES = 2 and 4.00 at LANES = 1, all 32 ports (`make ci-lanes`) | 4c2d806 |
-| Bench runs on RTL and netlists | all pass | slice: bench 15 of 15, gatesim 24 of 24 on the synthesized and final slice netlists; top: bench 18 of 18 on RTL, gatesim 24 of 24 on the synthesized and final top netlists | run 027, 792b93d; run 028, 6b629c0 (top) |
+| Bench runs on RTL and netlists | all pass | slice: bench 15 of 15, gatesim 24 of 24 on the synthesized and final slice netlists; top: bench 18 of 18 on RTL, gatesim 24 of 24 on the synthesized and final top netlists | run 027, 792b93d; run 029, 6d7699a (top) |
 | Coverage, slice | 90% lines and branches | 100% lines, 99.2% branches | run 027, 792b93d |
-| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top 93.3% and 95% (three survivors, see below) | run 027, 792b93d (slice); run 028, 6b629c0 (top) |
+| Mutants, both levels | 85% of all, 70% of control | slice 96.7% and 100%; top 93.3% and 95% (three survivors, see below) | run 027, 792b93d (slice); run 029, 6d7699a (top) |
 | Slice cells at first synthesis | nearest 24,000 | 29,316 at LANES 2 (18,557 at 1) | run 027; run 001 |
 | Setup and hold, slice, every mode and corner | met | setup +38.5 ps (func SS), hold +6.9 ps (FF), sign-off, four modes | run 027, 792b93d |
 | Scan enable, slice (`scan_enable` mode) | met with half the period outside, single cycle | setup +436.6 ps (SS), hold +6.9 ps (FF), sign-off; tree 1,931.6 ps insertion and 1,800.4 ps spread at SS (`make reports`) | run 027, 792b93d |
@@ -61,21 +60,21 @@ are recorded in [runs/](runs/runs.rst).
 | Hold buffers, slice | under 8% of cell area | 5.27% | run 027, flow figures |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 027 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 027 (`make slice-check`) |
-| Placed WNS, top | at least -59 ps | +56.4 ps | run 027 |
-| Setup and hold, top, every mode and corner | met | sign-off slack fails 5 of 60 items: func setup -19.3 ps at SS (`core_valid[28]` to `u_slice_7/core_valid[0]`, 1 of 16,465 endpoints); hold -13.1 ps at FF at `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg/SI` from `skid_data[74]_reg` in func, shift, capture and scan_enable, 4 endpoints each (25.7 ps in all). Hold at SS passes in every mode (flow +18.4 ps); test-mode setup at SS +88.3 ps (flow) | run 028, sign-off and `8_report.tcl` |
-| Scan enable, top (`scan_enable` mode) | met, two dead cycles, one phase step outside | setup +3,429.3 ps at SS (`u_slice_3/scan_en`), hold +876.0 ps at FF (run 027, a timer session); tree 4,005.9 ps insertion, 3,955.7 ps spread at SS (run 028; 4,022.7 ps in run 027) | runs 027 and 028, `make reports` |
-| `clk_core` to `clk_axi` skew at the ports | stated in the integration notes | 14.4 ps late and 14.7 ps early tolerated (crossing slack: core to AXI +592.0 ps setup, +14.4 ps hold; AXI to core +698.4 ps, +14.7 ps) | run 028, `make reports` |
-| Routing, top | 0 markers | 0 markers after the route (2,530 s on 12 threads, run 027), after the timing ECO's whole route (2,574 s, run 027) and after the last-violation ECO's route of every signal net (3,706 s, run 028); sign-off routing: PASS, 6 of 6 items | runs 027 and 028 |
-| Slew, top | Liberty's 0.32 ns | sign-off electrical: PASS, 25 of 25 items (the threshold-voltage stage takes 5 drivers to LVT after the timing ECO's route) | run 028 |
-| Hold buffers, top | under 8% of cell area | 6.67% (slice 5.27%) | run 028, `make check-hold-buffers` |
-| Skew through the hierarchy | 100 ps, core and each shift phase | core 93.8 ps, shift phases at most 90.2 ps: PASS | run 028, `make check-clock-skew` |
-| SLVT share, top | at most 28% | 0.04% (slice 0.17%) | run 028, `make check-vt-share` |
-| IR drop and power, top | 1.8% share at 1x load | windowed variants, each slice at its own variant's power: func SS 1.023% VDD, 0.957% VSS (267.9 mW); func FF 0.861%, 0.805% (341.0 mW); shift SS 0.287%, 0.267% (74.8 mW); shift FF 0.243%, 0.226% (95.3 mW): all pass; the whole run's power and ir (func at TT, 287.9 mW): pass | run 028, `signoff/ir`, 21e7600 |
-| DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 028, sign-off |
-| Clocks, top | port registers near the mean arrival, clock slew | clocks: 38 of 39 items pass, clock pin slew among them; the one failing item says that nothing fails under the pending row for the slew, which is removed since (run 027 read 66.2 ps at TT on 3 pins; the last-violation ECO gave the two leaf nets with pins over 54 ps a second driver) | run 028, sign-off |
-| Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 028's final netlist | runs 027 and 028 |
-| Flat timing through the hierarchy | met | func SS setup -43.3 ps at `u_slice_7/u_input.port_count[10]_reg/D` (the core port path of the sign-off setup miss), hold -13.1 ps at FF at the sign-off hold endpoint in every mode; shift, capture and scan_enable setup +139.0 ps: FAIL | run 028, `make check-flat-timing` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF FAIL** (27 passed; clocks failed on its stale pending row; slack open; record written with `--record`); run 025 (RTL before the fixes): SIGNOFF PASS, 29 passed, at 22756c6 | run 027, 792b93d (slice); run 028, 6b629c0 (top) |
+| Placed WNS, top | at least -59 ps | +56.4 ps | run 027 (placement is run 027's) |
+| Setup and hold, top, every mode and corner | met | sign-off slack: PASS, 60 of 60 items. Worst func setup +5.3 ps at SS (`core_valid[29]` to `u_slice_7`), worst hold +4.4 ps at FF in func (`u_crossbar.u_source_3.u_midpoint_skid.main_data[15]_reg`) and +4.7 ps in shift, capture and scan_enable; test-mode setup at SS +92.1 ps, hold at SS +18.9 ps, TT +10.1 ps | run 029, sign-off |
+| Scan enable, top (`scan_enable` mode) | met, two dead cycles, one phase step outside | setup +3,429.3 ps at SS (`u_slice_3/scan_en`), hold +876.0 ps at FF (run 027, a timer session); tree 4,047.8 ps insertion, 3,997.6 ps spread at SS (run 029; 4,022.7 ps in run 027); the mode's sign-off slack passes (run 029) | runs 027 and 029, `make reports` |
+| `clk_core` to `clk_axi` skew at the ports | stated in the integration notes | 14.2 ps late and 17.1 ps early tolerated (crossing slack: core to AXI +594.0 ps setup, +14.2 ps hold; AXI to core +694.7 ps, +17.1 ps), within the notes' 14 ps either way | run 029, `make reports` |
+| Routing, top | 0 markers | 0 markers after the route (2,530 s on 12 threads, run 027), after the timing ECO's whole route (2,574 s, run 027) and after each round of the last-violation ECO's route of every signal net (3,706 s, run 028; 4,071 s, run 029); sign-off routing: PASS, 6 of 6 items | runs 027 to 029 |
+| Slew, top | Liberty's 0.32 ns | sign-off electrical: PASS, 25 of 25 items | run 029 |
+| Hold buffers, top | under 8% of cell area | 6.71% (310.8 of 4,631.8 um2; slice 5.27%) | run 029, `make check-hold-buffers` |
+| Skew through the hierarchy | 100 ps, core and each shift phase | core 93.0 ps, shift phases at most 89.5 ps: PASS | run 029, `make check-clock-skew` |
+| SLVT share, top | at most 28% | 0.04% (slice 0.17%) | run 029, `make check-vt-share` |
+| IR drop and power, top | 1.8% share at 1x load | windowed variants, each slice at its own variant's power: func SS 1.023% VDD, 0.957% VSS (267.9 mW); func FF 0.861%, 0.805% (341.0 mW); shift SS 0.287%, 0.267% (74.8 mW); shift FF 0.243%, 0.226% (95.3 mW): all pass; the whole run's power and ir (func at TT, 287.9 mW): pass | run 029, `signoff/ir`, 21e7600 |
+| DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 029, sign-off |
+| Clocks, top | port registers near the mean arrival, clock slew | clocks: PASS, 38 of 38 items; clock pin slew at TT 50.0 ps at most (limit 60 ps; run 027 read 66.2 ps before the last-violation ECO gave two leaf nets a second driver) | run 029, sign-off |
+| Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 029's final netlist | runs 027 and 029 |
+| Flat timing through the hierarchy | met | func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D` (a core port path into a slice; sign-off reads +5.3 ps at the slice pins), hold at FF -4.5 ps in func and -2.1 ps in the test modes at input skid registers inside the slices; test-mode setup +146.1 ps: FAIL | run 029, `make check-flat-timing` |
+| Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF PASS** (29 passed; record written with `--record`) | run 027, 792b93d (slice); run 029, 6d7699a (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
@@ -90,8 +89,8 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 ([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference and Murphi models
 ([model/](model/)), the RTL of both levels (LANES = 2), the self-checking testbench with
-coverage and mutants in CI, the four-state reset check, and the slice from RTL to GDS,
-views and a recorded sign-off run (run 027).
+coverage and mutants in CI, the four-state reset check, the slice from RTL to GDS, views
+and a recorded sign-off run (run 027), and the top's recorded sign-off run (run 029).
 
 Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset-lanes-scan-enable.rst)):
 - An AXI write whose transfers complete on edge 2 of an AXI reset is performed (commit
@@ -103,8 +102,8 @@ Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset
 - The scan enable has a tester rule (two dead cycles around a change, integration notes
   section 5, chain definitions) and a `scan_enable` constraint mode at both levels,
   asserted by the bench. The slice meets it in sign-off, and at the top every scan enable
-  path meets it (run 027: +3,429.3 ps setup at SS); the top's mode fails only at the FF
-  hold endpoints that every mode shares (Open, below).
+  path meets it (run 027: +3,429.3 ps setup at SS); the top's mode passes sign-off slack
+  in run 029.
 - The IR variants count their load over a window: the shift variants over 2,000 test
   periods after the chains are loaded, the functional ones over the 3,000 steady cycles.
   The four slice variants were run again and pass.
@@ -120,33 +119,38 @@ Closed in run 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-viola
   to. Run 027's RVT swap of `main_data[74]_reg` now stays (hold -16.1 to -8.1 ps).
 - A last-violation ECO stage (`flow/top/7_fix.tcl`, commit 6b629c0) runs on the
   threshold-voltage stage's routed database. It gave the two leaf nets whose clock pins
-  read over 54 ps at TT a second driver, and the top's clock pin slew now passes in
-  sign-off (run 027: 66.2 ps on 3 pins). Run 027's hold endpoint at
-  `u_crossbar.u_source_0.u_midpoint_skid.skid_data[34]_reg/SI` now meets in every mode.
+  read over 54 ps at TT a second driver, and the top's clock pin slew passes in sign-off
+  (run 027: 66.2 ps on 3 pins).
 
-Open, from run 028's final top database unless named:
-- Top slack in sign-off. Func setup misses by 19.3 ps at SS on `u_slice_7/core_valid[0]`
-  from `core_valid[28]`, and hold misses by 13.1 ps at FF at the scan input of
-  `u_crossbar.u_dest_7.u_out_skid.skid_valid_reg` from `skid_data[74]_reg` of the same
-  skid, 4 endpoints in each of the four modes (8.0, 2.9 and 1.8 ps for the others). The
-  last-violation ECO's steps met every mode at the 5 ps hold margin on the earlier wires
-  (func setup +1.1 ps), and two things undid it:
-  - its capture-mode hold repair at FF, a session that sees no setup at SS, put an RVT
-    hold buffer (50.9 ps at SS) on the core port path from which its func step had just
-    taken an LVT one;
-  - its route had to route every signal net again. Keeping every untouched wire, the
-    detailed router met about 600 markers in its first iteration and stopped at DRT-1231
-    on an untouched scan input in its third, in both of two trials (the second with the
-    170 nets near the changed cells routed too); the incremental global router left the
-    touched nets unrouted in a fresh session. Routing every signal net moved the worst hold path by 18.1 ps.
-  The next step is a hold repair in the test modes guarded by the functional setup at SS
-  (as the threshold-voltage stage guards its swaps), and a route that keeps the
-  untouched wires, so that the ECO's margins hold.
-- Flat timing (`make check-flat-timing`): func SS setup -43.3 ps on the core port path
-  of the sign-off setup miss, 24.0 ps worse because the slice's timing view gives its input
-  checks without the derate on the slice's own tree (run 026), and hold -13.1 ps at FF at
-  the sign-off hold endpoint.
-- The scan enable trees are chains of slew-repair buffers, 4,005.9 ps at the top and
+Closed in run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)):
+- Top slack in sign-off: 60 of 60 items pass (run 028: setup -19.3 ps at SS on a core port
+  path, hold -13.1 ps at FF at four scan inputs). The hold miss came from the clock: the
+  input net of run 028's clock driver copy, once routed, delayed a sibling leaf by 18.6 ps
+  at FF, where the repair sessions had timed that net on parasitics from before the copy.
+  The setup miss came from the capture-mode hold repair at FF, which sees no setup at SS.
+- The last-violation ECO runs in two rounds (`7_fix`, `7_fix2`), the second on parasitics
+  extracted on the first round's wires (commits c336deb and 6d7699a). Each session times
+  the nets whose pins earlier steps changed on the placement estimate
+  (`flow/top/spef_current.py`); a `setup_vt` step gives hold buffers on paths that still
+  miss setup a faster flavor where every mode keeps its hold margin; hold repair is
+  followed by legalization and a new estimate, and an endpoint still under the margin gets
+  a hold buffer in front of its pin.
+- The top's whole recorded `signoff` run: **SIGNOFF PASS**, 29 checks.
+
+Open, from run 029's final top database unless named:
+- Flat timing (`make check-flat-timing`, the project's own check): func SS setup -21.2 ps
+  at `u_slice_3/u_input.port_count[32]_reg/D`, a core port path into a slice that sign-off
+  reads at +5.3 ps at the slice pins, since the slice's timing view gives its input checks
+  without the derate on the slice's own tree (run 026); hold at FF -4.5 ps in func and
+  -2.1 ps in the test modes at input skid registers inside the slices, whose checks at the
+  slice pins meet in sign-off (where these paths start was not read). Every endpoint in the
+  top's own logic meets. Closing it needs more setup margin on the core port paths than
+  the slice view shows, and more hold margin at the slices' input skids.
+- The last-violation ECO's route routes every signal net again: a detailed route that
+  kept the untouched wires met hundreds of markers in its first iteration on a database
+  that the router had finished clean, where `drt::check_drc` also reads 300 (run 029,
+  section 1).
+- The scan enable trees are chains of slew-repair buffers, 4,047.8 ps at the top and
   1,931.6 ps in the slice at SS, so the tester stops the clocks for two periods around a
   change. Balanced trees would allow one dead cycle; building them reruns both levels from
   placement.
@@ -156,20 +160,23 @@ Open, from run 028's final top database unless named:
   the pattern; the others hold a constant while their clocks toggle.
 - Run 027 built both levels from an empty `build/` on the build machine with `make
   slice`, the slice's sign-off, `make top`, the top's sign-off, the IR variants, `make
-  own-checks` and `make reports`, in that order, and run 028 the top again from its
-  threshold-voltage stage with `make top`, then the same runs; neither was one `make
-  signoff` from a clean clone. Run 028's last-violation ECO ran its route step by hand
-  once, after a change to that step alone, on the outputs of the stage's earlier steps
-  (section 3 of its record). The hand-off views (`make handoff`) were built from run 028's
-  databases (the manifest names commit 6b629c0 with uncommitted document edits); the
-  chain definitions in `handoff/` are unchanged by it.
+  own-checks` and `make reports`, in that order; run 028 ran the top again from its
+  threshold-voltage stage, and run 029 from the last-violation ECO's second round, each
+  with `make top` and the same runs after it. None was one `make signoff` from a clean
+  clone. Round 1 of the ECO (`7_fix.odb`) is run 028's, made by an earlier content of
+  `7_fix.tcl` (and its route step run by hand once, section 3 of run 028's record); its
+  content stamp was written again for the current script and no session of round 1 ran
+  with it, so a clean build would make a different round 1 that no run has read. The
+  hand-off views (`make handoff`) were built from run 029's databases (the manifest names
+  commit 6d7699a with uncommitted document edits); the chain definitions in `handoff/`
+  are unchanged by it.
 - The latency monitors (`make ci-latency`) probe signals inside the slices' accumulators,
   so they run on the RTL only.
 - The floorplan drop estimate (`scripts/ir_estimate.tcl`) compares with a 2.0% share in
   `flow/top/settings.tcl`, not the locked 1.8%; at 1.8% its VSS estimate (1.83%) would stop
   the flow, though sign-off's ir reads at most 1.023%.
 
-The top's sign-off draws of runs 027 and 028 leave three mutant survivors. A bank clock inversion
+The top's sign-off draws of runs 027 to 029 leave three mutant survivors. A bank clock inversion
 only moves a read that no later cycle repeats on the same bank, and a drain slot select
 (`~in_word[0]` stuck at 1 in `rdu_drain.sv`) only loads a beat register with the value it
 already holds, so no test from the ports can see either. The third, also in run 025's
@@ -198,7 +205,7 @@ package `rumur`, which it installs when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl` on `7_eco.tcl` and `7_fix.tcl`, `tests/cases/vt_guard_fault.tcl`), side by side (about 15 minutes) |
+| `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl` on `7_eco.tcl` and `7_fix.tcl`, `tests/cases/vt_guard_fault.tcl`) and the last-violation ECO's parasitic filter (`tests/cases/spef_current_fault.py`), side by side (about 15 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports |
