@@ -198,6 +198,105 @@ proc is_hold_buffer {name} {
   return [regexp {^hold[0-9]+$} $name]
 }
 
+# ---------------------------------------------------------------------------
+# Slice pins with no setup room for a hold buffer
+# ---------------------------------------------------------------------------
+# The test-mode hold repair at FF sees no setup at SS. Run with the hold
+# allowance, it put hold buffers on core_valid paths into the slices whose
+# setup at SS, with its allowance, was already short, and took the func
+# setup at SS from -32.0 to -61.9 ps in the session (7_fix's first trial
+# of commit 7faaa63, runs/030). The func step therefore lists each slice
+# input pin whose setup slack at SS in its session (allowance included) is
+# under the setup margin plus a hold buffer's delay at SS (HB2xp67 RVT:
+# 55.6 ps on run 029's worst path, so 60 ps). A test-mode step keeps hold
+# buffers off such a pin's input path while the pin meets the hold margin
+# without the allowance, by marking the path's nets dont_touch for its
+# repair alone.
+set setup_room_buffer 60.0
+set tight_file $build_dir/$stage.setup_tight.tsv
+
+proc write_setup_tight_pins {} {
+  global eco_setup_margin setup_room_buffer tight_file
+  set handle [open $tight_file w]
+  set count 0
+  foreach inst [get_cells u_slice_*] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+      if {$slack < $eco_setup_margin + $setup_room_buffer} {
+        puts $handle [format "%s\t%.1f" [get_full_name $pin] $slack]
+        incr count
+      }
+    }
+  }
+  close $handle
+  utl::info FLW 343 "$count slice input pins have under [expr {$eco_setup_margin + $setup_room_buffer}] ps of setup slack at SS"
+}
+
+# The nets from a pin back through single-input cells, up to eight levels
+proc input_path_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    lappend nets $net
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inputs {}
+    foreach candidate [[$driver getInst] getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $nets
+}
+
+# Marks the input paths of the listed pins that meet the hold margin less
+# the allowance in this session; returns the marked nets
+proc protect_setup_tight_pins {} {
+  global block tight_file eco_hold_margin slice_hold_allowance
+  if {![file isfile $tight_file]} {
+    utl::error FLW 344 "no list of slice pins short of setup room, $tight_file"
+  }
+  set handle [open $tight_file r]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set marked {}
+  set pins 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 2} {
+      utl::error FLW 345 "unparsed line in $tight_file: $line"
+    }
+    set pin_name [lindex $fields 0]
+    set hold [get_property [get_pins $pin_name] slack_min]
+    if {![string is double -strict $hold] || abs($hold) > 1e20} continue
+    if {$hold < $eco_hold_margin - $slice_hold_allowance} continue
+    lassign [split $pin_name /] inst_name mterm
+    set iterm [[$block findInst $inst_name] findITerm $mterm]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 346 "slice pin $pin_name is not in the database"
+    }
+    incr pins
+    foreach net [input_path_nets $iterm] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend marked $net
+      }
+    }
+  }
+  utl::info FLW 347 "hold buffers kept off the input paths of $pins slice pins ([llength $marked] nets)"
+  return $marked
+}
+
 # ===========================================================================
 # Extraction
 # ===========================================================================
@@ -678,6 +777,16 @@ proc mend_hold_endpoints {} {
       utl::warn FLW 337 [format "hold %.1f ps at %s left: setup slack %.1f ps" $hold $pin_name $setup]
       continue
     }
+    set protected 0
+    if {[regexp {^(u_slice_[0-7])/([^/]+)$} $pin_name -> inst_name mterm]} {
+      set iterm [[$block findInst $inst_name] findITerm $mterm]
+      set protected [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+                           && [[$iterm getNet] isDoNotTouch]}]
+    }
+    if {$protected} {
+      utl::warn FLW 348 [format "hold %.1f ps at %s left: its input path is kept free of hold buffers" $hold $pin_name]
+      continue
+    }
     incr mend_count
     set name [format "hold9%05d" $mend_count]
     set names {}
@@ -755,7 +864,17 @@ if {$step in $repair_steps} {
     utl::info FLW 315 [format "func after %d clock drivers and %d hold buffers taken out: setup %.1f ps, hold %.1f ps" \
       $clones $unbuffered $setup_now $hold_now]
   }
+  set protected {}
+  if {$step ne "func"} {
+    set protected [protect_setup_tight_pins]
+  }
   repair_hold_passes $corners $before
+  foreach net $protected {
+    $net setDoNotTouch 0
+  }
+  if {$step eq "func"} {
+    write_setup_tight_pins
+  }
   set added [expr {[hold_buffer_count] - $buffers_before}]
   set changed [expr {[cell_places] ne $start_places}]
   lassign [worst_slacks] setup_after hold_after
@@ -789,6 +908,11 @@ if {$step eq "setup_vt"} {
   set swaps 0
   if {$setup_before < $eco_setup_margin} {
     set swaps [swap_setup_flavors]
+  }
+  # The swaps are edits that the estimator did not make (EST-0104 in the
+  # hold repair after them).
+  if {$swaps} {
+    refresh_parasitics {slow fast}
   }
   # Functional hold on the places of every step before, with the swaps
   repair_hold_passes {slow fast} $before
