@@ -374,3 +374,14 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - 0 (ECO route)
      - 4,632
      - ``029-top-second-fix-round.rst``
+   * - 030
+     - top
+     - 7faaa63
+     - flat-timing gap read pin by pin on run 029's final top; the last-violation ECO times the slice clock pins with 28 ps more setup and 4 ps more hold uncertainty; first trial of round 1 on run 028's threshold-voltage database stopped in ``setup_vt`` (EST-0104) after the capture-mode hold repair took func setup from -32.0 to -61.9 ps in the session
+     - -61.9 (func SS, in the session, allowance included)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - ``030-top-slice-pin-allowance.rst``
