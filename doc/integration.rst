@@ -27,7 +27,10 @@ clk_test_q  200 MHz     the same waveform delayed by 1.25 ns
 ==========  ==========  =================================================================
 
 The skew allowed between the two clock ports follows from the register paths between the
-domains on run 029's final database, whose worst slacks are listed below. A ``clk_axi``
+domains on run 029's final database, whose worst slacks are listed below. That layout is
+not the one that the repository now builds, whose last-violation ECO has changed; the
+figures below and the scan enable tree of section 5 are to be read again on the layout
+that replaces it. A ``clk_axi``
 late by d takes d from the core-to-AXI hold and the AXI-to-core setup slack, and one early
 by d takes it from the other two, so the block tolerates 14.2 ps late and 17.1 ps early,
 beyond the clocks' own 10 ps hold uncertainty.

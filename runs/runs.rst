@@ -385,3 +385,14 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - .
      - .
      - ``030-top-slice-pin-allowance.rst``
+   * - 031
+     - both
+     - 63e0579
+     - ``make -j2 signoff`` on an empty ``build/`` on a new build machine: slice from RTL to GDS and views, whole sign-off run SIGNOFF PASS; top through the timing ECO's repair steps with run 027's figures (first detailed route 7,166 s, 0 markers); stopped in the timing ECO's route, before the last-violation ECO
+     - +21.7 (top, ECO steps, func SS); +38.5 (slice, sign-off)
+     - 0
+     - +5.0 (top, ECO steps, FF); +6.9 (slice, sign-off)
+     - 0 (global route)
+     - 0 (route)
+     - .
+     - ``031-clean-build.rst``

@@ -17,26 +17,36 @@ run 027, with the notch at the south-east corner and the four banks north of it.
 
 ## Targets and results
 
-Both levels were built again from an empty `build/` in run 027
-([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset-lanes-scan-enable.rst)), at
-the RTL of commit 4c2d806 with the `scan_enable` constraint mode and windowed IR loads. Run
-028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)) ran the
-top again from its threshold-voltage stage on run 027's routed database, with that stage's
-kept-swap mend and the first round of the last-violation ECO stage (`flow/top/7_fix.tcl`).
-Run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)) ran that
-stage's second round (`7_fix2`) on run 028's routed database, with the stage's mends.
-Slice figures are from run 027 (flow of commit e15c89f) and top figures after placement
-from run 029 (flow of commit 6d7699a), unless a row names another.
+**The design is not signed off.** No `make signoff` from a clean checkout has finished at
+both levels, and the top that make builds from this checkout has not been laid out to the
+end, judged by sign-off or read by the project's own checks.
 
-The slice is signed off: its whole recorded `signoff` run is **SIGNOFF PASS** (29 checks,
-recorded in `runs/signoff.csv` at commit 792b93d), and its four IR variants pass the
-slice's 0.6% share.
+Run 031 ([runs/031-clean-build.rst](runs/031-clean-build.rst)) started `make -j2 signoff`
+on an empty `build/` at commit 63e0579.
+The slice was built from RTL to GDS and its views, and its whole `signoff` run is
+**SIGNOFF PASS** (29 checks; its recorded figures match `runs/signoff.csv`). The top
+was built through the timing ECO's repair steps, repeating run 027's figures, and was in
+that stage's detailed route when the run was stopped with the build machine's session, so
+neither round of the last-violation ECO ran, and no final top, top sign-off, IR variant,
+own check of the top or report of that run exists.
 
-The top is signed off: its whole recorded `signoff` run on run 029's final database is
-**SIGNOFF PASS** (29 checks, recorded in `runs/signoff.csv`; flow of commit 6d7699a), with
-slack passing all 60 items (worst setup +5.3 ps at SS, worst hold +4.4 ps at FF), and its
-four IR variants pass the top's 1.8% share. The project's own flat timing check still fails
-(Status, below).
+The last top layout that finished is run 029's
+([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)). Its round 1 of
+the last-violation ECO (`7_fix.odb`) was made by the content of `flow/top/7_fix.tcl` at
+commit 6b629c0 (run 028, with its route step run once by hand) and its round 2 (`7_fix2`)
+by the content at commit 6d7699a; commits 7faaa63 and 63e0579 changed that script since,
+so this checkout does not build that layout again. Run 029's final top passed the
+`signoff` command (29 checks, the top rows of `runs/signoff.csv`) and failed the project's
+flat timing check: func setup at SS -21.2 ps, hold at FF -4.5 ps in func and -2.1 ps in
+the test modes, past the figures listed before the two RTL repairs (-18.9 ps, -6.2 ps and
+-0.9 ps, run 025). The top rows of the table below, the picture above and the figures
+that the integration notes take from the final database (the `clk_axi` tolerance, the
+crossing slacks and the scan enable tree) are of that layout, and stay open until a
+layout that make builds replaces it.
+
+Slice figures are from run 027 (flow of commit e15c89f), whose slack, IR and recorded
+figures run 031's slice sign-off read again, and top figures after placement from run 029
+(flow of commit 6d7699a), unless a row names another.
 
 The table gives each target with the latest measured figure, the run that made it and the
 commit of its sources. Flow figures are at SS in functional mode unless stated. The runs
@@ -74,7 +84,7 @@ are recorded in [runs/](runs/runs.rst).
 | Clocks, top | port registers near the mean arrival, clock slew | clocks: PASS, 38 of 38 items; clock pin slew at TT 50.0 ps at most (limit 60 ps; run 027 read 66.2 ps before the last-violation ECO gave two leaf nets a second driver) | run 029, sign-off |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 029's final netlist | runs 027 and 029 |
 | Flat timing through the hierarchy | met | func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D` (a core port path into a slice; sign-off reads +5.3 ps at the slice pins), hold at FF -4.5 ps in func and -2.1 ps in the test modes at input skid registers inside the slices; test-mode setup +146.1 ps: FAIL | run 029, `make check-flat-timing` |
-| Whole sign-off run | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS** (29 passed); top: **SIGNOFF PASS** (29 passed; record written with `--record`) | run 027, 792b93d (slice); run 029, 6d7699a (top) |
+| Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** (29 passed) in run 031 from an empty `build/`; top: run 031 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 031, 63e0579 (slice); run 029, 6d7699a (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
@@ -89,8 +99,9 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 ([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference and Murphi models
 ([model/](model/)), the RTL of both levels (LANES = 2), the self-checking testbench with
-coverage and mutants in CI, the four-state reset check, the slice from RTL to GDS, views
-and a recorded sign-off run (run 027), and the top's recorded sign-off run (run 029).
+coverage and mutants in CI, the four-state reset check, and the slice from RTL to GDS,
+views and a whole sign-off run (run 027, and again from an empty `build/` in run 031).
+The top is open (below).
 
 Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset-lanes-scan-enable.rst)):
 - An AXI write whose transfers complete on edge 2 of an AXI reset is performed (commit
@@ -102,8 +113,7 @@ Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset
 - The scan enable has a tester rule (two dead cycles around a change, integration notes
   section 5, chain definitions) and a `scan_enable` constraint mode at both levels,
   asserted by the bench. The slice meets it in sign-off, and at the top every scan enable
-  path meets it (run 027: +3,429.3 ps setup at SS); the top's mode passes sign-off slack
-  in run 029.
+  path meets it (run 027: +3,429.3 ps setup at SS).
 - The IR variants count their load over a window: the shift variants over 2,000 test
   periods after the chains are loaded, the functional ones over the 3,000 steady cycles.
   The four slice variants were run again and pass.
@@ -113,7 +123,10 @@ Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset
   rises after a reset, results that wait for a granule, and a table of status latencies
   in `clk_core` cycles.
 
-Closed in run 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)):
+Mended in the flow in runs 028 and 029. Their results below are of run 029's layout, which
+this checkout does not build again; on a layout that make builds they are not yet read.
+
+Run 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-violation-eco.rst)):
 - The threshold-voltage stage keeps its swaps (commit e10b6a6): a later path through a
   swapped instance no longer takes the path report's old master as the cell to go back
   to. Run 027's RVT swap of `main_data[74]_reg` now stays (hold -16.1 to -8.1 ps).
@@ -122,8 +135,8 @@ Closed in run 028 ([runs/028-top-last-violation-eco.rst](runs/028-top-last-viola
   read over 54 ps at TT a second driver, and the top's clock pin slew passes in sign-off
   (run 027: 66.2 ps on 3 pins).
 
-Closed in run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)):
-- Top slack in sign-off: 60 of 60 items pass (run 028: setup -19.3 ps at SS on a core port
+Run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)):
+- Top slack in sign-off: 60 of 60 items passed (run 028: setup -19.3 ps at SS on a core port
   path, hold -13.1 ps at FF at four scan inputs). The hold miss came from the clock: the
   input net of run 028's clock driver copy, once routed, delayed a sibling leaf by 18.6 ps
   at FF, where the repair sessions had timed that net on parasitics from before the copy.
@@ -135,17 +148,27 @@ Closed in run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-r
   miss setup a faster flavor where every mode keeps its hold margin; hold repair is
   followed by legalization and a new estimate, and an endpoint still under the margin gets
   a hold buffer in front of its pin.
-- The top's whole recorded `signoff` run: **SIGNOFF PASS**, 29 checks.
 
 Open, from run 029's final top database unless named:
+- Sign-off of the design. No `make signoff` from a clean checkout has finished: run 031's
+  top was in the timing ECO's route when it was stopped. A clean run takes an estimated
+  15 hours or more on the current build machine, most of it in the top's four detailed
+  routes of the whole design (the first took 7,166 s there, against 2,530 s in run 027)
+  and the top's sign-off run.
+  The top that make builds from this checkout has no sign-off run, flat timing check,
+  report or hand-off views.
 - Flat timing (`make check-flat-timing`, the project's own check): func SS setup -21.2 ps
   at `u_slice_3/u_input.port_count[32]_reg/D`, a core port path into a slice that sign-off
   reads at +5.3 ps at the slice pins, since the slice's timing view gives its input checks
   without the derate on the slice's own tree (run 026); hold at FF -4.5 ps in func and
   -2.1 ps in the test modes at input skid registers inside the slices, whose checks at the
   slice pins meet in sign-off (where these paths start was not read). Every endpoint in the
-  top's own logic meets. Closing it needs more setup margin on the core port paths than
-  the slice view shows, and more hold margin at the slices' input skids.
+  top's own logic meets. These are past the figures listed before the two RTL repairs
+  (-18.9 ps setup, -6.2 ps func hold, -0.9 ps test-mode hold, run 025). Run 030 read the
+  gap pin by pin (view less flat slack: 25.1 to 33.3 ps for setup at the failing pins, up
+  to 11.5 ps and 12.7 ps for hold), and the last-violation ECO now times the slice clock
+  pins with 28 ps more setup and 4 ps more hold uncertainty (commits 7faaa63 and 63e0579);
+  no finished layout has been read with it.
 - The last-violation ECO's route routes every signal net again: a detailed route that
   kept the untouched wires met hundreds of markers in its first iteration on a database
   that the router had finished clean, where `drt::check_drc` also reads 300 (run 029,
@@ -158,18 +181,12 @@ Open, from run 029's final top database unless named:
   RTL, whose `scan_out` is tied to 0, and a bench that forces their pins fails the design
   check, so only the 937 flops of the column 0 top segments of 5,542 top scan flops carry
   the pattern; the others hold a constant while their clocks toggle.
-- Run 027 built both levels from an empty `build/` on the build machine with `make
-  slice`, the slice's sign-off, `make top`, the top's sign-off, the IR variants, `make
-  own-checks` and `make reports`, in that order; run 028 ran the top again from its
-  threshold-voltage stage, and run 029 from the last-violation ECO's second round, each
-  with `make top` and the same runs after it. None was one `make signoff` from a clean
-  clone. Round 1 of the ECO (`7_fix.odb`) is run 028's, made by an earlier content of
-  `7_fix.tcl` (and its route step run by hand once, section 3 of run 028's record); its
-  content stamp was written again for the current script and no session of round 1 ran
-  with it, so a clean build would make a different round 1 that no run has read. The
-  hand-off views (`make handoff`) were built from run 029's databases (the manifest names
-  commit 6d7699a with uncommitted document edits); the chain definitions in `handoff/`
-  are unchanged by it.
+- Earlier ECO rounds: no script of an earlier ECO lies outside the build. Run 029's layout
+  ran earlier contents of `flow/top/7_fix.tcl`, round 1 at commit 6b629c0 (its route step
+  run once by hand, section 3 of run 028's record) and round 2 at commit 6d7699a; those
+  commits hold them. The hand-off views (`make handoff`) last built were run 029's (the
+  manifest names commit 6d7699a with uncommitted document edits); the chain definitions
+  in `handoff/` are unchanged by them.
 - The latency monitors (`make ci-latency`) probe signals inside the slices' accumulators,
   so they run on the RTL only.
 - The floorplan drop estimate (`scripts/ir_estimate.tcl`) compares with a 2.0% share in
@@ -208,7 +225,7 @@ package `rumur`, which it installs when missing.
 | `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl` on `7_eco.tcl` and `7_fix.tcl`, `tests/cases/vt_guard_fault.tcl`) and the last-violation ECO's parasitic filter (`tests/cases/spef_current_fault.py`), side by side (about 15 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports (an estimated 15 hours or more on the current build machine, run 031) |
 | `make reports` | on the final databases: a timing summary for each level, mode and corner (SS, TT, FF: setup and hold WNS, TNS, missing endpoints, worst endpoints and paths; the scan enable tree in `scan_enable` mode; the `clk_core` and `clk_axi` crossings at the top in func mode) in `build/reports/`, with a table of them; and the worst drop and its place for each rail of each IR variant, as sign-off reports it |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, chain definitions) with a manifest |
 | `make own-checks` | scan shift simulation, flat timing, skew, SLVT share, hold buffers, channels |
