@@ -33,7 +33,8 @@ stages):
 
 Outside ``make signoff``, which reaches them only after the top: the four slice IR
 variants (``signoff run signoff/ir/rdu_slice.VARIANT.toml --only power,ir``) read
-SLICE_IR, and the slice parts of the own checks read: scan shift PASS (8 chains, 504 to
+func SS 0.387% VDD and 0.346% VSS, func FF 0.430% and 0.378%, shift SS 0.105% and 0.091%,
+shift FF 0.115% and 0.097%, each within the slice's 0.6% share and equal to run 027's, and the slice parts of the own checks read: scan shift PASS (8 chains, 504 to
 505 flops, balance 0.20%), SLVT share PASS (0.17%), hold buffers PASS (5.27% of cell
 area).
 
@@ -50,7 +51,9 @@ area).
    7_route        .          .          0 router markers, 7,166 s on twelve threads
                                         (iterations 30, 47, 22 and 13 minutes, then clean)
    7_eco steps    +21.7 ps   +5.0 ps    514 hold buffers (func), 206 (capture FF)
-   7_eco route    TOP_ECO_ROUTE
+   7_eco route    823 cells changed, wires of 36,952 nets destroyed (as in run 027);
+                                        9,530 violations after iteration 0, iteration 1
+                                        running when the run was stopped
 
 The stages up to the timing ECO's steps repeat run 027's figures (placed WNS, the ECO's
 hold buffers and its 823 changed cells and 36,952 rerouted nets), as a fixed thread count

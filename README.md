@@ -8,7 +8,8 @@ with full scan on four staggered shift phases.
 
 ![Routed sternway_rdu](doc/images/sternway_rdu.png)
 
-The picture shows the routed top of run 029: eight slices in two rows with the north row
+The picture shows the routed top of run 029, the last top layout that finished, which this
+checkout does not build again (below): eight slices in two rows with the north row
 mirrored, the router notches (blue) at the outer corners, and the top's own logic (green,
 with its fill) in the spine between the rows and the channels. Below it is the slice of
 run 027, with the notch at the south-east corner and the four banks north of it.
@@ -65,7 +66,7 @@ are recorded in [runs/](runs/runs.rst).
 | Skew, slice | 100 ps through the hierarchy | 32.6 ps inside the slice at SS (flow); port skew 18.6 ps (sign-off) | run 027, 792b93d |
 | Clock slew, slice | 60 ps at TT | 40.7 ps (sign-off clocks) | run 027, 792b93d |
 | DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 027, 792b93d |
-| IR drop, slice share | 0.6% at 1x load | func TT 0.373% (whole run); windowed variants: func SS 0.387% VDD, 0.346% VSS; func FF 0.430%, 0.378%; shift SS 0.105%, 0.091%; shift FF 0.115%, 0.097% | run 027, 792b93d and `signoff/ir`, 21e7600 |
+| IR drop, slice share | 0.6% at 1x load | func TT 0.373% (whole run); windowed variants: func SS 0.387% VDD, 0.346% VSS; func FF 0.430%, 0.378%; shift SS 0.105%, 0.091%; shift FF 0.115%, 0.097% | run 027, 792b93d and `signoff/ir`, 21e7600; the four variants read the same in run 031 |
 | SLVT share, slice | at most 28% | 0.17% | run 027, flow figures |
 | Hold buffers, slice | under 8% of cell area | 5.27% | run 027, flow figures |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 027 |
