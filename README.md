@@ -38,9 +38,9 @@ commit 6b629c0 (run 028, with its route step run once by hand) and its round 2 (
 by the content at commit 6d7699a; commits 7faaa63 and 63e0579 changed that script since,
 so this checkout does not build that layout again. Run 029's final top passed the
 `signoff` command (29 checks, the top rows of `runs/signoff.csv`) and failed the project's
-flat timing check: func setup at SS -21.2 ps, hold at FF -4.5 ps in func and -2.1 ps in
-the test modes, past the figures listed before the two RTL repairs (-18.9 ps, -6.2 ps and
--0.9 ps, run 025). The top rows of the table below, the picture above and the figures
+flat timing check: func setup at SS -21.2 ps and test-mode hold at FF -2.1 ps are past the
+figures listed before the two RTL repairs (-18.9 ps and -0.9 ps, run 025), and func hold
+at FF reads -4.5 ps (-6.2 ps before). The top rows of the table below, the picture above and the figures
 that the integration notes take from the final database (the `clk_axi` tolerance, the
 crossing slacks and the scan enable tree) are of that layout, and stay open until a
 layout that make builds replaces it.
@@ -164,8 +164,8 @@ Open, from run 029's final top database unless named:
   without the derate on the slice's own tree (run 026); hold at FF -4.5 ps in func and
   -2.1 ps in the test modes at input skid registers inside the slices, whose checks at the
   slice pins meet in sign-off (where these paths start was not read). Every endpoint in the
-  top's own logic meets. These are past the figures listed before the two RTL repairs
-  (-18.9 ps setup, -6.2 ps func hold, -0.9 ps test-mode hold, run 025). Run 030 read the
+  top's own logic meets. Setup and test-mode hold are past the figures listed before the
+  two RTL repairs (-18.9 ps and -0.9 ps, run 025); func hold is within its -6.2 ps. Run 030 read the
   gap pin by pin (view less flat slack: 25.1 to 33.3 ps for setup at the failing pins, up
   to 11.5 ps and 12.7 ps for hold), and the last-violation ECO now times the slice clock
   pins with 28 ps more setup and 4 ps more hold uncertainty (commits 7faaa63 and 63e0579);
