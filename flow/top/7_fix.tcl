@@ -983,9 +983,6 @@ foreach line [split [string trim [read $handle]] "\n"] {
   set name [lindex [split $line "\t"] 0]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \[ ] \]} $name]]
-  }
-  if {$net eq "NULL"} {
     utl::error FLW 335 "net $name with changed pins is not in the database"
   }
   dict set touched [$net getName] $net

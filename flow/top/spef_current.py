@@ -13,7 +13,8 @@ Usage: spef_current.py SPEF DB_PINS OUT_SPEF OUT_LIST
 DB_PINS holds one line a net, the net name and then its pins as INST:PIN
 or, for a port, the port name, separated by tabs, with the names as the
 database gives them. A net of the database that the SPEF lacks is listed
-too. Any line of the SPEF's net sections that this script does not parse
+too. OUT_LIST names each net as DB_PINS does, escapes included, so that
+the database finds it by that name. Any line of the SPEF's net sections that this script does not parse
 stops it with an error.
 """
 
@@ -30,12 +31,15 @@ def main(argv):
     spef_name, pins_name, out_name, list_name = argv[1:]
 
     db_nets = {}
+    db_names = {}
     with open(pins_name) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             if not fields[0]:
                 sys.exit(f"{pins_name}:{number}: empty net name")
-            db_nets[unescape(fields[0])] = frozenset(unescape(f) for f in fields[1:] if f)
+            net = unescape(fields[0])
+            db_nets[net] = frozenset(unescape(f) for f in fields[1:] if f)
+            db_names[net] = fields[0]
 
     with open(spef_name) as handle:
         lines = handle.read().split("\n")
@@ -115,9 +119,9 @@ def main(argv):
     missing = sorted(net for net in db_nets if net not in seen and len(db_nets[net]) > 1)
     with open(list_name, "w") as out:
         for net in stale:
-            out.write(f"{net}\tchanged\n")
+            out.write(f"{db_names[net]}\tchanged\n")
         for net in missing:
-            out.write(f"{net}\tnew\n")
+            out.write(f"{db_names[net]}\tnew\n")
     print(f"spef_current: {len(blocks)} nets in {spef_name}; {len(stale)} with changed pins "
           f"and {len(missing)} new nets are left to the estimate")
 

@@ -8,6 +8,9 @@
 #   same       the database's pins match the file: both nets are kept
 #   split      one net has a new pin: it is dropped and listed as changed,
 #              and a net that the file lacks is listed as new
+#   escaped    a net whose name has escaped brackets gains a pin, and a
+#              new one appears: both are listed by the database's own
+#              names, escapes included, which the ECO looks up as given
 #   unparsed   a connection line cut short: the script must stop with an
 #              error and a non-zero exit
 #   unmapped   a pin whose instance is not in the name map: it must stop
@@ -75,6 +78,8 @@ def run(folder, spef_text, pins_text):
 def main():
     same_pins = "n1\tu_a\\[0\\]:Y\tu_b:A\nn2\tu_b:Y\tout\n"
     split_pins = "n1\tu_a\\[0\\]:Y\tu_b:A\tu_c:A\nn2\tu_b:Y\tout\nn3\tu_c:Y\tu_d:A\n"
+    escaped_pins = ("n1\tu_a\\[0\\]:Y\tu_b:A\nn\\[2\\]\tu_b:Y\tout\tu_e:A\n"
+                    "m\\[0\\]\tu_e:Y\tu_f:A\n")
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         cases = []
@@ -84,6 +89,10 @@ def main():
         result, kept, listing = run(folder, SPEF, split_pins)
         cases.append(("split", result.returncode == 0 and kept.count("*D_NET") == 1
                       and "*D_NET *2" in kept and listing == "n1\tchanged\nn3\tnew\n"))
+        escaped_spef = SPEF.replace("*2 n2", "*2 n\\[2\\]")
+        result, kept, listing = run(folder, escaped_spef, escaped_pins)
+        cases.append(("escaped", result.returncode == 0 and kept.count("*D_NET") == 1
+                      and listing == "n\\[2\\]\tchanged\nm\\[0\\]\tnew\n"))
         result, kept, listing = run(folder, SPEF.replace("*I *4:A I *D", "*I"), same_pins)
         cases.append(("unparsed", result.returncode != 0 and "unparsed" in result.stderr))
         result, kept, listing = run(folder, SPEF.replace("*I *4:Y O", "*I *9:Y O"), same_pins)
