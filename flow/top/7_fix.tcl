@@ -501,6 +501,7 @@ proc clone_clock_drivers {} {
     dict lappend sinks $net_name [list $inst_name $mterm]
   }
   set count 0
+  set number 1
   dict for {net_name pins} $sinks {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -514,8 +515,17 @@ proc clone_clock_drivers {} {
     }
     set input_net [[$driver findITerm A] getNet]
     incr count
-    set clone [odb::dbInst_create $block $master clock_slew_driver_$count]
-    set clone_net [odb::dbNet_create $block clock_slew_net_$count]
+    # The numbers go on from those that an earlier round gave.
+    while {[$block findInst clock_slew_driver_$number] ne "NULL"
+           || [$block findNet clock_slew_net_$number] ne "NULL"} {
+      incr number
+    }
+    set clone [odb::dbInst_create $block $master clock_slew_driver_$number]
+    set clone_net [odb::dbNet_create $block clock_slew_net_$number]
+    if {$clone eq "NULL" || $clone_net eq "NULL"} {
+      utl::error FLW 349 "no clock driver copy clock_slew_driver_$number could be made"
+    }
+    incr number
     $clone_net setSigType CLOCK
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
@@ -787,7 +797,11 @@ proc mend_hold_endpoints {} {
       utl::warn FLW 348 [format "hold %.1f ps at %s left: its input path is kept free of hold buffers" $hold $pin_name]
       continue
     }
+    # The numbers go on from those that an earlier session or round gave.
     incr mend_count
+    while {[$block findInst [format "hold9%05d" $mend_count]] ne "NULL"} {
+      incr mend_count
+    }
     set name [format "hold9%05d" $mend_count]
     set names {}
     foreach inst [$block getInsts] {
@@ -807,8 +821,8 @@ proc mend_hold_endpoints {} {
       utl::error FLW 338 "insert_buffer made [llength $new] cells at $pin_name, not one"
     }
     set new [lindex $new 0]
-    if {[$new getName] ne $name} {
-      $new rename $name
+    if {[$new getName] ne $name && ![$new rename $name]} {
+      utl::error FLW 350 "the hold buffer at $pin_name could not be named $name"
     }
     incr inserted
     utl::info FLW 339 [format "%s in front of %s (hold %.1f ps)" $name $pin_name $hold]
