@@ -396,3 +396,14 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
      - 0 (route)
      - .
      - ``031-clean-build.rst``
+   * - 032
+     - both
+     - ad72424, 9134f4c
+     - ``make -j2 signoff`` on an empty ``build/``: slice SIGNOFF PASS again; top through round 1 of the last-violation ECO (0 markers) with runs 027/031's figures before it; round 2 stopped (name clash, mended in 9134f4c) and then ran by hand on a copy of ``build/`` (0 markers); flat timing read on both rounds outside make
+     - -29.8 (top round 1, flat, func SS); +38.5 (slice, sign-off)
+     - .
+     - -15.1 (top round 1, flat, FF)
+     - 0 (global route)
+     - 0 (both rounds' routes)
+     - .
+     - ``032-clean-build-round-one.rst``

@@ -22,20 +22,24 @@ run 027, with the notch at the south-east corner and the four banks north of it.
 both levels, and the top that make builds from this checkout has not been laid out to the
 end, judged by sign-off or read by the project's own checks.
 
-Run 031 ([runs/031-clean-build.rst](runs/031-clean-build.rst)) started `make -j2 signoff`
-on an empty `build/` at commit 63e0579.
-The slice was built from RTL to GDS and its views, and its whole `signoff` run is
+Run 032 ([runs/032-clean-build-round-one.rst](runs/032-clean-build-round-one.rst)) ran
+`make -j2 signoff` on an empty `build/` with the flow of commit ad72424. The
+slice was built from RTL to GDS and its views, and its whole `signoff` run is
 **SIGNOFF PASS** (29 checks; its recorded figures match `runs/signoff.csv`). The top
-was built through the timing ECO's repair steps, repeating run 027's figures, and was in
-that stage's detailed route when the run was stopped with the build machine's session, so
-neither round of the last-violation ECO ran, and no final top, top sign-off, IR variant,
-own check of the top or report of that run exists.
+repeated run 027's figures up to the threshold-voltage stage, and round 1 of the
+last-violation ECO (`7_fix`) finished with no routing markers. Round 2 (`7_fix2`) stopped
+in its `func` step; commit 9134f4c mends that stop, and round 2 with it ran by hand on a
+copy of `build/`, outside make (0 routing markers). No top that make builds from this
+checkout has been finished, judged by sign-off or read by the own checks. The project's
+flat timing check read round 1's make-built layout at func SS setup -29.8 ps and hold
+-15.1 ps at FF in every mode, and the hand-run round 2 at func SS setup -29.8 ps (past the -18.9 ps listed before the
+RTL repairs), func hold -2.3 ps at FF (within -6.2 ps) and test-mode hold +2.3 ps.
 
 The last top layout that finished is run 029's
 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)). Its round 1 of
 the last-violation ECO (`7_fix.odb`) was made by the content of `flow/top/7_fix.tcl` at
 commit 6b629c0 (run 028, with its route step run once by hand) and its round 2 (`7_fix2`)
-by the content at commit 6d7699a; commits 7faaa63 and 63e0579 changed that script since,
+by the content at commit 6d7699a; commits 7faaa63, 63e0579 and ad72424 changed that script since,
 so this checkout does not build that layout again. Run 029's final top passed the
 `signoff` command (29 checks, the top rows of `runs/signoff.csv`) and failed the project's
 flat timing check: func setup at SS -21.2 ps and test-mode hold at FF -2.1 ps are past the
@@ -46,7 +50,7 @@ crossing slacks and the scan enable tree) are of that layout, and stay open unti
 layout that make builds replaces it.
 
 Slice figures are from run 027 (flow of commit e15c89f), whose slack, IR and recorded
-figures run 031's slice sign-off read again, and top figures after placement from run 029
+figures the slice sign-off runs of runs 031 and 032 read again, and top figures after placement from run 029
 (flow of commit 6d7699a), unless a row names another.
 
 The table gives each target with the latest measured figure, the run that made it and the
@@ -66,7 +70,7 @@ are recorded in [runs/](runs/runs.rst).
 | Skew, slice | 100 ps through the hierarchy | 32.6 ps inside the slice at SS (flow); port skew 18.6 ps (sign-off) | run 027, 792b93d |
 | Clock slew, slice | 60 ps at TT | 40.7 ps (sign-off clocks) | run 027, 792b93d |
 | DRC, LVS, routing, electrical, slice | clean | pass, 0 router markers | run 027, 792b93d |
-| IR drop, slice share | 0.6% at 1x load | func TT 0.373% (whole run); windowed variants: func SS 0.387% VDD, 0.346% VSS; func FF 0.430%, 0.378%; shift SS 0.105%, 0.091%; shift FF 0.115%, 0.097% | run 027, 792b93d and `signoff/ir`, 21e7600; the four variants read the same in run 031 |
+| IR drop, slice share | 0.6% at 1x load | func TT 0.373% (whole run); windowed variants: func SS 0.387% VDD, 0.346% VSS; func FF 0.430%, 0.378%; shift SS 0.105%, 0.091%; shift FF 0.115%, 0.097% | run 027, 792b93d and `signoff/ir`, 21e7600; the four variants read the same in run 031 (not run in run 032) |
 | SLVT share, slice | at most 28% | 0.17% | run 027, flow figures |
 | Hold buffers, slice | under 8% of cell area | 5.27% | run 027, flow figures |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 027 |
@@ -84,8 +88,8 @@ are recorded in [runs/](runs/runs.rst).
 | DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 029, sign-off |
 | Clocks, top | port registers near the mean arrival, clock slew | clocks: PASS, 38 of 38 items; clock pin slew at TT 50.0 ps at most (limit 60 ps; run 027 read 66.2 ps before the last-violation ECO gave two leaf nets a second driver) | run 029, sign-off |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 029's final netlist | runs 027 and 029 |
-| Flat timing through the hierarchy | met | func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D` (a core port path into a slice; sign-off reads +5.3 ps at the slice pins), hold at FF -4.5 ps in func and -2.1 ps in the test modes at input skid registers inside the slices; test-mode setup +146.1 ps: FAIL | run 029, `make check-flat-timing` |
-| Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** (29 passed) in run 031 from an empty `build/`; top: run 031 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 031, 63e0579 (slice); run 029, 6d7699a (top) |
+| Flat timing through the hierarchy | met | func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D` (a core port path into a slice; sign-off reads +5.3 ps at the slice pins), hold at FF -4.5 ps in func and -2.1 ps in the test modes at input skid registers inside the slices; test-mode setup +146.1 ps: FAIL. Run 032 (check script run outside make): round 1, make-built, setup -29.8 ps, hold -15.1 ps at FF in every mode; round 2 by hand, setup -29.8 ps at `u_slice_7/u_input.port_count[43]_reg/D`, func hold -2.3 ps, test-mode hold +2.3 ps: FAIL | run 029, `make check-flat-timing`; run 032 |
+| Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** (29 passed) in runs 031 and 032 from an empty `build/`; top: run 032 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 032, ad72424 (slice); run 029, 6d7699a (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
@@ -101,7 +105,7 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 ([doc/design_review.rst](doc/design_review.rst)), the reference and Murphi models
 ([model/](model/)), the RTL of both levels (LANES = 2), the self-checking testbench with
 coverage and mutants in CI, the four-state reset check, and the slice from RTL to GDS,
-views and a whole sign-off run (run 027, and again from an empty `build/` in run 031).
+views and a whole sign-off run (run 027, and again from an empty `build/` in runs 031 and 032).
 The top is open (below).
 
 Closed in run 027 ([runs/027-axi-reset-lanes-scan-enable.rst](runs/027-axi-reset-lanes-scan-enable.rst)):
@@ -151,11 +155,12 @@ Run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst))
   a hold buffer in front of its pin.
 
 Open, from run 029's final top database unless named:
-- Sign-off of the design. No `make signoff` from a clean checkout has finished: run 031's
-  top was in the timing ECO's route when it was stopped. A clean run takes an estimated
-  15 hours or more on the current build machine, most of it in the top's four detailed
-  routes of the whole design (the first took 7,166 s there, against 2,530 s in run 027)
-  and the top's sign-off run.
+- Sign-off of the design. No `make signoff` from a clean checkout has finished: run 032
+  built both levels through round 1 of the last-violation ECO in about four hours on the
+  current build machine (slice 27 minutes, top to the threshold-voltage stage 2 h 22 min,
+  round 1 1 h 12 min), and round 2 ran only by hand after its mend. A clean run takes an
+  estimated 8 hours there, most of it in the top's four detailed routes of the whole
+  design (48 to 58 minutes each) and the top's sign-off run.
   The top that make builds from this checkout has no sign-off run, flat timing check,
   report or hand-off views.
 - Flat timing (`make check-flat-timing`, the project's own check): func SS setup -21.2 ps
@@ -226,7 +231,7 @@ package `rumur`, which it installs when missing.
 | `make ci` | bench, coverage and mutants of both levels, slice flow through placement with its floorplan check and early sign-off, the top's early sign-off, the four-state reset check, the latency monitors, the one-lane and two-lane beat rate (`tb/run_lanes.sh`) and the ECO stages' report-reader guards (`tests/cases/eco_guard_fault.tcl` on `7_eco.tcl` and `7_fix.tcl`, `tests/cases/vt_guard_fault.tcl`) and the last-violation ECO's parasitic filter (`tests/cases/spef_current_fault.py`), side by side (about 15 minutes) |
 | `make slice` | the slice from RTL to GDS and its views |
 | `make top` | the top from RTL to GDS on the slice's views |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports (an estimated 15 hours or more on the current build machine, run 031) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the IR variants in `signoff/ir/`, the project's own scripts and the reports (an estimated 8 hours on the current build machine, run 032) |
 | `make reports` | on the final databases: a timing summary for each level, mode and corner (SS, TT, FF: setup and hold WNS, TNS, missing endpoints, worst endpoints and paths; the scan enable tree in `scan_enable` mode; the `clk_core` and `clk_axi` crossings at the top in func mode) in `build/reports/`, with a table of them; and the worst drop and its place for each rail of each IR variant, as sign-off reports it |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, chain definitions) with a manifest |
 | `make own-checks` | scan shift simulation, flat timing, skew, SLVT share, hold buffers, channels |
