@@ -60,6 +60,12 @@ Latency                             SS              TT              FF
 ``rdu_slice``, ``clk``              163 to 259 ps   125 to 193 ps   104 to 158 ps
 ==================================  ==============  ==============  ==============
 
+The timing views carry no derate in their delay arcs, so the analysis that uses them
+derates those as its own cells. The setup and hold arcs of the slice view's input pins
+are the margins of the slice's own paths timed with the block's 5% derate (0.95 early,
+1.05 late), since an analysis does not derate check arcs. The top view's check arcs are
+written without the derate on the top's own paths.
+
 ``clk_test`` and ``clk_test_q`` keep a fixed phase step of 1,250 ps, so the four shift
 phases rise at 0, 1,250, 2,500 and 3,750 ps of each 5,000 ps test cycle.
 

@@ -126,72 +126,6 @@ proc refresh_parasitics {corners {mode ""}} {
 
 proc read_timing {mode corners} {
   refresh_parasitics $corners $mode
-  apply_slice_allowance $mode
-}
-
-# ---------------------------------------------------------------------------
-# Slice pin allowance
-# ---------------------------------------------------------------------------
-# The slice's timing view gives each input pin's setup and hold as a check
-# arc on its clock pin, and the top's timing derate does not act on check
-# arcs: flat timing derates the slice's own input paths by 5% late and its
-# tree by 5% early, and reads a path into a slice worse than the view at
-# the pin does. On run 029's final top, the gap between the flat slack of
-# the worst path through a slice input pin and the view's slack at the pin
-# was 25.1 to 33.3 ps for setup at SS on the core_valid pins that flat
-# timing failed, and up to 11.5 ps (func) and 12.7 ps (capture) for hold
-# at FF (runs/030). Every session of this stage times the paths that the
-# slices capture with these allowances added to the clock uncertainty at
-# the slices' clock pins; sign-off and the other stages time the views
-# without them.
-# Setup: the largest of those setup gaps less the stage's setup margin.
-# Hold: by run 029's gaps, raising every pin to the margin plus 4 ps leaves
-# flat hold at +0.6 ps in capture and -2.0 ps in func, for about 180 and
-# 300 pins under it; each further picosecond adds about 90 pins, against
-# the 8% cap on hold buffer area. The repairs keep every hold buffer off a
-# path whose setup, with its allowance, would miss the margin, so a pin
-# where both do not fit keeps less hold than its allowance.
-set slice_setup_allowance 28.0
-set slice_hold_allowance  4.0
-
-# The clock uncertainty that the mode's SDC sets on all clocks, by kind
-proc sdc_uncertainty {mode} {
-  global design
-  set files [list constraints/$design/$mode.sdc]
-  set text ""
-  foreach file_name $files {
-    set handle [open $file_name r]
-    append text [read $handle]
-    close $handle
-  }
-  if {[regexp {\nsource (constraints/\S+\.sdc)} $text -> sourced]} {
-    set handle [open $sourced r]
-    append text [read $handle]
-    close $handle
-  }
-  set values {}
-  foreach kind {setup hold} {
-    set found [regexp -all -inline -line \
-      "^set_clock_uncertainty -$kind +(\[0-9.\]+) +\\\[all_clocks\\\]" $text]
-    if {[llength $found] != 2} {
-      utl::error FLW 340 "$mode: [expr {[llength $found] / 2}] clock uncertainties for $kind on all clocks, not one"
-    }
-    dict set values $kind [lindex $found 1]
-  }
-  return $values
-}
-
-proc apply_slice_allowance {mode} {
-  global slice_setup_allowance slice_hold_allowance
-  set pins [get_pins u_slice_*/clk]
-  if {[llength $pins] != 8} {
-    utl::error FLW 341 "[llength $pins] slice clock pins, not 8"
-  }
-  set base [sdc_uncertainty $mode]
-  set_clock_uncertainty -setup [expr {[dict get $base setup] + $slice_setup_allowance}] $pins
-  set_clock_uncertainty -hold [expr {[dict get $base hold] + $slice_hold_allowance}] $pins
-  utl::info FLW 342 [format "%s: slice clock pins timed with %.1f ps more setup and %.1f ps more hold uncertainty" \
-    $mode $slice_setup_allowance $slice_hold_allowance]
 }
 
 proc is_hold_buffer {name} {
@@ -201,16 +135,13 @@ proc is_hold_buffer {name} {
 # ---------------------------------------------------------------------------
 # Slice pins with no setup room for a hold buffer
 # ---------------------------------------------------------------------------
-# The test-mode hold repair at FF sees no setup at SS. Run with the hold
-# allowance, it put hold buffers on core_valid paths into the slices whose
-# setup at SS, with its allowance, was already short, and took the func
-# setup at SS from -32.0 to -61.9 ps in the session (7_fix's first trial
-# of commit 7faaa63, runs/030). The func step therefore lists each slice
-# input pin whose setup slack at SS in its session (allowance included) is
-# under the setup margin plus a hold buffer's delay at SS (HB2xp67 RVT:
-# 55.6 ps on run 029's worst path, so 60 ps). A test-mode step keeps hold
-# buffers off such a pin's input path while the pin meets the hold margin
-# without the allowance, by marking the path's nets dont_touch for its
+# The test-mode hold repair at FF sees no setup at SS, and can put hold
+# buffers on core_valid paths into the slices whose setup at SS is already
+# short. The func step therefore lists each slice input pin whose setup
+# slack at SS in its session is under the setup margin plus a hold buffer's
+# delay at SS (HB2xp67 RVT: 55.6 ps on run 029's worst path, so 60 ps). A
+# test-mode step keeps hold buffers off such a pin's input path while the
+# pin meets the hold margin, by marking the path's nets dont_touch for its
 # repair alone.
 set setup_room_buffer 60.0
 set tight_file $build_dir/$stage.setup_tight.tsv
@@ -258,10 +189,10 @@ proc input_path_nets {iterm} {
   return $nets
 }
 
-# Marks the input paths of the listed pins that meet the hold margin less
-# the allowance in this session; returns the marked nets
+# Marks the input paths of the listed pins that meet the hold margin in
+# this session; returns the marked nets
 proc protect_setup_tight_pins {} {
-  global block tight_file eco_hold_margin slice_hold_allowance
+  global block tight_file eco_hold_margin
   if {![file isfile $tight_file]} {
     utl::error FLW 344 "no list of slice pins short of setup room, $tight_file"
   }
@@ -279,7 +210,7 @@ proc protect_setup_tight_pins {} {
     set pin_name [lindex $fields 0]
     set hold [get_property [get_pins $pin_name] slack_min]
     if {![string is double -strict $hold] || abs($hold) > 1e20} continue
-    if {$hold < $eco_hold_margin - $slice_hold_allowance} continue
+    if {$hold < $eco_hold_margin} continue
     lassign [split $pin_name /] inst_name mterm
     set iterm [[$block findInst $inst_name] findITerm $mterm]
     if {$iterm eq "NULL"} {
