@@ -19,28 +19,30 @@ run 027, with the notch at the south-east corner and the four banks north of it.
 ## Targets and results
 
 **The design is not signed off.** No `make signoff` from a clean checkout has finished at
-both levels, and the top that make builds from this checkout has not been laid out to the
-end, judged by sign-off or read by the project's own checks.
+both levels. The last top layout that finished is run 029's (below); the top that make
+builds from this checkout has not been laid out to the end, judged by sign-off or read by
+all of the project's own checks.
 
-Run 032 ([runs/032-clean-build-round-one.rst](runs/032-clean-build-round-one.rst)) ran
-`make -j2 signoff` on an empty `build/` with the flow of commit ad72424. The
-slice was built from RTL to GDS and its views, and its whole `signoff` run is
-**SIGNOFF PASS** (29 checks; its recorded figures match `runs/signoff.csv`). The top
-repeated run 027's figures up to the threshold-voltage stage, and round 1 of the
-last-violation ECO (`7_fix`) finished with no routing markers. Round 2 (`7_fix2`) stopped
-in its `func` step; commit 9134f4c mends that stop, and round 2 with it ran by hand on a
-copy of `build/`, outside make (0 routing markers). No top that make builds from this
-checkout has been finished, judged by sign-off or read by the own checks. The project's
-flat timing check read round 1's make-built layout at func SS setup -29.8 ps and hold
--15.1 ps at FF in every mode, and the hand-run round 2 at func SS setup -29.8 ps (past the -18.9 ps listed before the
-RTL repairs), func hold -2.3 ps at FF (within -6.2 ps) and test-mode hold +2.3 ps.
+Commit 5a81ca2 gives the input setup and hold arcs of the slice's timing views the top's
+5% derate on the slice's own paths (`flow/slice/views.tcl`), which `write_timing_model`
+leaves out, and takes the last-violation ECO's slice pin allowance out again. Run 033
+([runs/033-derated-slice-views.rst](runs/033-derated-slice-views.rst)) runs
+`make -j2 signoff` from a clean checkout of that commit on an empty `build/`. The slice
+is built again, and its whole `signoff` run is **SIGNOFF PASS**. At the time of this
+README the top had finished its first detailed route and was in its timing ECO. Flat
+timing on that routed top, before the ECOs (scratch netlist and SPEF, not a make stage),
+reads func SS setup **+12.2 ps** (run 032's round 2: -29.8 ps), and hold at FF -11.7 ps in
+func and -18.0 ps in the test modes, with -5.1 ps hold at SS in func on a top register;
+the ECO stages that follow repair hold. The flow's hold buffers are 9.59% of the top's
+cell area after global route, over the 8% limit (run 032: 5.55%).
 
 The last top layout that finished is run 029's
 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)). Its round 1 of
 the last-violation ECO (`7_fix.odb`) was made by the content of `flow/top/7_fix.tcl` at
 commit 6b629c0 (run 028, with its route step run once by hand) and its round 2 (`7_fix2`)
-by the content at commit 6d7699a; commits 7faaa63, 63e0579 and ad72424 changed that script since,
-so this checkout does not build that layout again. Run 029's final top passed the
+by the content at commit 6d7699a; commits 7faaa63, 63e0579, ad72424, 9134f4c and 5a81ca2
+changed that script since, and 5a81ca2 changed the slice's timing views, so this checkout
+does not build that layout again. Run 029's final top passed the
 `signoff` command (29 checks, the top rows of `runs/signoff.csv`) and failed the project's
 flat timing check: func setup at SS -21.2 ps and test-mode hold at FF -2.1 ps are past the
 figures listed before the two RTL repairs (-18.9 ps and -0.9 ps, run 025), and func hold
@@ -75,21 +77,21 @@ are recorded in [runs/](runs/runs.rst).
 | Hold buffers, slice | under 8% of cell area | 5.27% | run 027, flow figures |
 | Scan chains, slice | 8, balanced within 5% | 504 to 505 flops, shift simulation passes on the final netlist | run 027 |
 | Slice utilization of the L | 54% | 55.5% projected at placement, check passes | run 027 (`make slice-check`) |
-| Placed WNS, top | at least -59 ps | +56.4 ps | run 027 (placement is run 027's) |
+| Placed WNS, top | at least -59 ps | +56.4 ps (run 027's views); +26.6 ps with the derated slice views | run 027; run 033, 5a81ca2 |
 | Setup and hold, top, every mode and corner | met | sign-off slack: PASS, 60 of 60 items. Worst func setup +5.3 ps at SS (`core_valid[29]` to `u_slice_7`), worst hold +4.4 ps at FF in func (`u_crossbar.u_source_3.u_midpoint_skid.main_data[15]_reg`) and +4.7 ps in shift, capture and scan_enable; test-mode setup at SS +92.1 ps, hold at SS +18.9 ps, TT +10.1 ps | run 029, sign-off |
 | Scan enable, top (`scan_enable` mode) | met, two dead cycles, one phase step outside | setup +3,429.3 ps at SS (`u_slice_3/scan_en`), hold +876.0 ps at FF (run 027, a timer session); tree 4,047.8 ps insertion, 3,997.6 ps spread at SS (run 029; 4,022.7 ps in run 027); the mode's sign-off slack passes (run 029) | runs 027 and 029, `make reports` |
 | `clk_core` to `clk_axi` skew at the ports | stated in the integration notes | 14.2 ps late and 17.1 ps early tolerated (crossing slack: core to AXI +594.0 ps setup, +14.2 ps hold; AXI to core +694.7 ps, +17.1 ps), within the notes' 14 ps either way | run 029, `make reports` |
 | Routing, top | 0 markers | 0 markers after the route (2,530 s on 12 threads, run 027), after the timing ECO's whole route (2,574 s, run 027) and after each round of the last-violation ECO's route of every signal net (3,706 s, run 028; 4,071 s, run 029); sign-off routing: PASS, 6 of 6 items | runs 027 to 029 |
 | Slew, top | Liberty's 0.32 ns | sign-off electrical: PASS, 25 of 25 items | run 029 |
-| Hold buffers, top | under 8% of cell area | 6.71% (310.8 of 4,631.8 um2; slice 5.27%) | run 029, `make check-hold-buffers` |
+| Hold buffers, top | under 8% of cell area | 6.71% (310.8 of 4,631.8 um2; slice 5.27%), run 029's final top. Run 033 after global route (flow figure): 9.59% (457.3 of 4,767.6 um2): over the limit | run 029, `make check-hold-buffers`; run 033, `7_groute.metrics` |
 | Skew through the hierarchy | 100 ps, core and each shift phase | core 93.0 ps, shift phases at most 89.5 ps: PASS | run 029, `make check-clock-skew` |
 | SLVT share, top | at most 28% | 0.04% (slice 0.17%) | run 029, `make check-vt-share` |
 | IR drop and power, top | 1.8% share at 1x load | windowed variants, each slice at its own variant's power: func SS 1.023% VDD, 0.957% VSS (267.9 mW); func FF 0.861%, 0.805% (341.0 mW); shift SS 0.287%, 0.267% (74.8 mW); shift FF 0.243%, 0.226% (95.3 mW): all pass; the whole run's power and ir (func at TT, 287.9 mW): pass | run 029, `signoff/ir`, 21e7600 |
 | DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 029, sign-off |
 | Clocks, top | port registers near the mean arrival, clock slew | clocks: PASS, 38 of 38 items; clock pin slew at TT 50.0 ps at most (limit 60 ps; run 027 read 66.2 ps before the last-violation ECO gave two leaf nets a second driver) | run 029, sign-off |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 029's final netlist | runs 027 and 029 |
-| Flat timing through the hierarchy | met | func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D` (a core port path into a slice; sign-off reads +5.3 ps at the slice pins), hold at FF -4.5 ps in func and -2.1 ps in the test modes at input skid registers inside the slices; test-mode setup +146.1 ps: FAIL. Run 032 (check script run outside make): round 1, make-built, setup -29.8 ps, hold -15.1 ps at FF in every mode; round 2 by hand, setup -29.8 ps at `u_slice_7/u_input.port_count[43]_reg/D`, func hold -2.3 ps, test-mode hold +2.3 ps: FAIL | run 029, `make check-flat-timing`; run 032 |
-| Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** (29 passed) in runs 031 and 032 from an empty `build/`; top: run 032 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 032, ad72424 (slice); run 029, 6d7699a (top) |
+| Flat timing through the hierarchy | met | last finished layout (run 029): func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D`, hold at FF -4.5 ps in func and -2.1 ps in the test modes: FAIL. Run 032 (check run outside make on rounds 1 and 2 of the last-violation ECO): setup -29.8 ps. Run 033 (views of 5a81ca2), routed top before the ECOs, outside make: setup +12.2 ps, hold at FF -11.7 ps (func) and -18.0 ps (test modes), func hold at SS -5.1 ps: FAIL, not a final layout | run 029, `make check-flat-timing`; runs 032 and 033 |
+| Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** in runs 031, 032 and 033 from an empty `build/`; top: runs 032 and 033 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 033, 5a81ca2 (slice); run 029, 6d7699a (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
 The IR figures use the kit's Liberty for the banks, which gives 4.7 mW a bank on the
@@ -155,26 +157,37 @@ Run 029 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst))
   a hold buffer in front of its pin.
 
 Open, from run 029's final top database unless named:
-- Sign-off of the design. No `make signoff` from a clean checkout has finished: run 032
-  built both levels through round 1 of the last-violation ECO in about four hours on the
-  current build machine (slice 27 minutes, top to the threshold-voltage stage 2 h 22 min,
-  round 1 1 h 12 min), and round 2 ran only by hand after its mend. A clean run takes an
-  estimated 8 hours there, most of it in the top's four detailed routes of the whole
-  design (48 to 58 minutes each) and the top's sign-off run.
-  The top that make builds from this checkout has no sign-off run, flat timing check,
-  report or hand-off views.
-- Flat timing (`make check-flat-timing`, the project's own check): func SS setup -21.2 ps
-  at `u_slice_3/u_input.port_count[32]_reg/D`, a core port path into a slice that sign-off
-  reads at +5.3 ps at the slice pins, since the slice's timing view gives its input checks
-  without the derate on the slice's own tree (run 026); hold at FF -4.5 ps in func and
-  -2.1 ps in the test modes at input skid registers inside the slices, whose checks at the
-  slice pins meet in sign-off (where these paths start was not read). Every endpoint in the
-  top's own logic meets. Setup and test-mode hold are past the figures listed before the
-  two RTL repairs (-18.9 ps and -0.9 ps, run 025); func hold is within its -6.2 ps. Run 030 read the
-  gap pin by pin (view less flat slack: 25.1 to 33.3 ps for setup at the failing pins, up
-  to 11.5 ps and 12.7 ps for hold), and the last-violation ECO now times the slice clock
-  pins with 28 ps more setup and 4 ps more hold uncertainty (commits 7faaa63 and 63e0579);
-  no finished layout has been read with it.
+- Sign-off of the design. No `make signoff` from a clean checkout has finished. Run 033
+  (commit 5a81ca2) had not finished its top when this README was written (the status
+  above gives the stage). A clean run takes an estimated 8 hours or more on the current
+  build machine (run 032's stage times; run 033's first top route took 4,657 s against
+  run 032's 2,885 s), most of it in the top's four detailed routes of the whole design
+  and the top's sign-off run. The top that make builds from this checkout has no
+  sign-off run, report or hand-off views.
+- Flat timing (`make check-flat-timing`, the project's own check). Last finished layout
+  (run 029): func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D`, a core
+  port path into a slice, and hold at FF -4.5 ps in func and -2.1 ps in the test modes at
+  input skid registers inside the slices. Setup and test-mode hold are past the figures
+  listed before the two RTL repairs (-18.9 ps and -0.9 ps, run 025); func hold is within
+  its -6.2 ps. The cause of the setup gap was the slice's timing view, whose input checks
+  left out the derate on the slice's own paths, so that sign-off read that path at
+  +5.3 ps at the slice pins (run 030: view less flat slack 25.1 to 33.3 ps for setup, up
+  to 11.5 and 12.7 ps for hold). Since 5a81ca2 the view's input checks carry the derate;
+  on run 032's round 2 the top's timer with the new view reads -29.4 ps where flat timing
+  reads -29.8 ps. Run 033's routed top before the ECOs reads setup +12.2 ps flat, and
+  hold at FF -11.7 ps in func and -18.0 ps in the test modes and at SS -5.1 ps in func
+  (`u_drain.u_merge_0.u_out_skid.main_data[92]_reg/SI`, a top register); its ECO stages
+  and final layout have not been read by the check.
+- Hold buffer area at the top: with the derated views the top sees the slices' input hold
+  margins 8.3 to 12.2 ps higher at FF, and its hold repair after clock tree synthesis
+  added 1,647 buffers in the test modes (run 032: 322). After global route the hold
+  buffers are 9.59% of the top's cell area, over the 8% limit, and the ECO stages add
+  more (run 033's timing ECO: 464 in func, 16 in capture at FF, with func hold still at
+  -11.7 ps). Setup and hold room into the slices, and the hold buffer limit, are not yet
+  met together on any make-built layout.
+- The top's hand-off timing view (`flow/handoff/top_timing.tcl`) writes its input check
+  arcs without the derate on the top's own paths, the same gap one level up; the
+  integration notes say so.
 - The last-violation ECO's route routes every signal net again: a detailed route that
   kept the untouched wires met hundreds of markers in its first iteration on a database
   that the router had finished clean, where `drt::check_drc` also reads 300 (run 029,
@@ -187,10 +200,12 @@ Open, from run 029's final top database unless named:
   RTL, whose `scan_out` is tied to 0, and a bench that forces their pins fails the design
   check, so only the 937 flops of the column 0 top segments of 5,542 top scan flops carry
   the pattern; the others hold a constant while their clocks toggle.
-- Earlier ECO rounds: no script of an earlier ECO lies outside the build. Run 029's layout
-  ran earlier contents of `flow/top/7_fix.tcl`, round 1 at commit 6b629c0 (its route step
-  run once by hand, section 3 of run 028's record) and round 2 at commit 6d7699a; those
-  commits hold them. The hand-off views (`make handoff`) last built were run 029's (the
+- Earlier ECO rounds. Run 029's layout ran earlier contents of `flow/top/7_fix.tcl`,
+  round 1 at commit 6b629c0 (its route step run once by hand, section 3 of run 028's
+  record) and round 2 at commit 6d7699a; those commits hold them. The slice pin
+  allowance that runs 030 to 032 used (commits 7faaa63, 63e0579, ad72424, 9134f4c) lies
+  in `flow/retired/7_fix_slice_allowance.tcl`, outside the build and CI; it runs at
+  commit 9134f4c. The hand-off views (`make handoff`) last built were run 029's (the
   manifest names commit 6d7699a with uncommitted document edits); the chain definitions
   in `handoff/` are unchanged by them.
 - The latency monitors (`make ci-latency`) probe signals inside the slices' accumulators,
