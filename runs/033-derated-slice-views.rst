@@ -7,8 +7,9 @@ started at 22:00 on the build machine of run 032 (15 cores). The commit gives th
 setup and hold arcs of the slice's timing views the top's derate and takes the
 last-violation ECO's slice pin allowance out. The run is to build both levels, sign both
 off and read the project's own checks on one make-built layout. This record gives what
-had finished when it was written: the slice, and the top through its first detailed
-route, with the timing ECO's repair steps. The rest of the run had not finished.
+had finished when it was written: the slice, and the top through the threshold-voltage
+stage and the repair steps of round 1 of the last-violation ECO. The rest of the run had
+not finished.
 
 1 The Slice Views' Check Arcs
 =============================
@@ -104,6 +105,17 @@ in the project's usual checkout, passed it.
    7_eco steps    func before repair: setup -1.5 ps, hold -17.7 ps; after: setup
                   +11.6 ps, hold -11.7 ps, 464 hold buffers; capture at FF hold -19.8 ps
                   before, +5.0 ps after, 16 hold buffers; other modes none
+   7_eco route    572 cells changed; wires of 39,734 nets   3,328 s
+                  destroyed; 0 markers, 3,619 s on twelve threads
+   7_vt           setup_func: 15 endpoints under the 5.0 ps margin, worst
+                  u_slice_7/core_valid[3] -82.9 ps; 6 swaps: setup -67.6 ps; hold_func
+                  38 swaps: hold -10.0 ps at FF; hold_capture 2 swaps: -7.1 ps at FF
+   7_fix steps    func: setup -66.7 ps, hold -10.8 ps before; 2 clock drivers, 2 hold
+                  buffers taken out: setup -34.8 ps, hold -10.8 ps; 14 slice pins under
+                  the hold margin left, since a hold buffer would take their setup
+                  (FLW-0337, worst u_slice_4/core_valid[2], hold -10.8 ps, setup slack
+                  58.7 ps); test modes: no hold buffers; setup_vt: 9 swaps, setup
+                  -33.3 ps, hold -9.4 ps
 
 Flat timing (``scripts/flat_timing.py top``, the check that ``make check-flat-timing``
 runs) on ``7_route.odb``, the routed top before the ECO stages, with a netlist and SPEF
@@ -125,6 +137,41 @@ the top's own logic, and the core port paths that read -29.8 ps on run 032's lay
 longer lead. The layout is not a final one; the timing ECO and the two rounds of the
 last-violation ECO repair hold after it.
 
+Flat timing on ``7_vt.odb``, after the timing ECO (same scratch method):
+
+.. code-block:: text
+
+   mode         corner  setup_ps  hold_ps  worst setup and hold endpoints
+   func         SS        -64.1     +7.0   u_slice_7/u_input.port_count[43]_reg/D
+   func         FF       +222.9    -11.7   u_slice_4/u_input.port_count[22]_reg/D
+   shift, capture, scan_enable
+                SS       +144.9    +11.3
+                FF       +657.2     -7.1   u_crossbar.u_source_1.u_input_skid.main_data[26]_reg/SI
+   flat_timing: FAIL
+
+The flow's timer with the derated views read -67.6 ps on the same layout
+(``u_slice_7/core_valid[3]``), so the view and flat timing now agree within a few
+picoseconds; the miss is the layout's. Read on the two worst paths:
+
+.. code-block:: text
+
+   setup, SS   core_valid[31] -> u_slice_7/u_input.port_count[43]_reg/D   -64.1 ps
+               launch reference (port budget) 772.4 ps, capture clock 646.3 ps;
+               three cells in front of the slice pin that the ECO stages put there,
+               hold17691 (HB2xp67 L), hold15331 (BUFx2), hold17692 (HB2xp67 R):
+               133.9 ps at SS
+   hold, FF    the same port into u_slice_7/u_input.port_count[34]_reg/D   +36.5 ps
+               (the three cells: 50.9 ps at FF)
+   hold, FF    core_valid[18] -> u_slice_4/u_input.port_count[22]_reg/D    -11.7 ps
+               launch reference 402.1 ps, capture clock 470.4 ps; no hold cell
+
+On ``core_valid[31]`` into slice 7, func hold at FF has 36.5 ps to spare while setup at
+SS misses by 64.1 ps, so in func the three cells cost setup that no func hold needs. Which
+session placed them, and whether a test-mode hold at FF needs them, was not read. The
+slice 7 input registers are clocked 126.1 ps before the port budgets' reference at SS,
+and slice 4's 68.3 ps after it at FF, which narrows the core ports' window into the
+slices from both sides.
+
 With the derated views the top sees each slice input's hold 8.3 to 12.2 ps harder at FF,
 and its hold repair after clock tree synthesis added 1,647 buffers in the test modes
 against run 032's 322. The hold buffers passed the 8% limit on cell area at global route
@@ -134,7 +181,9 @@ buffer limit have not been met together on this layout.
 4 Not Run
 =========
 
-When this record was written, the timing ECO's route was running. The threshold-voltage
-stage, both rounds of the last-violation ECO, ``8_final``, the top's sign-off run, its IR
-variants, the own checks (flat timing aside, read as above outside make), ``make reports``
-and ``make handoff`` had not run on this top.
+When this record was written, the route step of round 1 of the last-violation ECO was
+running. Round 2, ``8_final``, the top's sign-off run, its IR variants, the own checks
+(flat timing aside, read as above outside make), ``make reports`` and ``make handoff`` had
+not run on this top. The hold buffer share was read at global route only (9.59%); the
+ECO stages added 464 + 16 hold buffers in the timing ECO (6,753 hold buffers in all
+before round 1's repairs, by its slack steps).

@@ -410,10 +410,10 @@ on the earlier RTL); at two lanes the slice's netlist is unchanged (run 027).
    * - 033
      - both
      - 5a81ca2
-     - ``make -j2 signoff`` from a clean checkout on an empty ``build/``, with the slice views' input checks derated: slice SIGNOFF PASS; top through the first detailed route and the timing ECO's repair steps when recorded; flat timing on the routed top before the ECOs outside make: setup meets, hold fails; hold buffers over the 8% limit at global route
-     - +12.2 (top, routed, flat, func SS); +3.7 (top, global route); +38.5 (slice, sign-off)
-     - 0
-     - -18.0 (top, routed, flat, FF); -11.5 (top, global route, FF)
+     - ``make -j2 signoff`` from a clean checkout on an empty ``build/``, with the slice views' input checks derated: slice SIGNOFF PASS; top through ``7_vt`` and round 1's repair steps when recorded; view and flat timing agree; flat timing outside make: setup meets on the routed top before the ECOs and misses after the timing ECO; hold fails; hold buffers over the 8% limit at global route
+     - -64.1 (top, ``7_vt``, flat, func SS); +12.2 (top, routed, flat); +38.5 (slice, sign-off)
+     - .
+     - -11.7 (top, ``7_vt``, flat, FF); -18.0 (top, routed, flat, FF)
      - 0 (global route)
      - 0 (route)
      - 4,767.6 (top, global route; hold buffers 9.59%)

@@ -28,13 +28,17 @@ Commit 5a81ca2 gives the input setup and hold arcs of the slice's timing views t
 leaves out, and takes the last-violation ECO's slice pin allowance out again. Run 033
 ([runs/033-derated-slice-views.rst](runs/033-derated-slice-views.rst)) runs
 `make -j2 signoff` from a clean checkout of that commit on an empty `build/`. The slice
-is built again, and its whole `signoff` run is **SIGNOFF PASS**. At the time of this
-README the top had finished its first detailed route and was in its timing ECO. Flat
-timing on that routed top, before the ECOs (scratch netlist and SPEF, not a make stage),
-reads func SS setup **+12.2 ps** (run 032's round 2: -29.8 ps), and hold at FF -11.7 ps in
-func and -18.0 ps in the test modes, with -5.1 ps hold at SS in func on a top register;
-the ECO stages that follow repair hold. The flow's hold buffers are 9.59% of the top's
-cell area after global route, over the 8% limit (run 032: 5.55%).
+is built again, and its whole `signoff` run is **SIGNOFF PASS**. When this README was
+written the top was in the route step of round 1 of the last-violation ECO. The flow's
+timer now reads paths into the slices as flat timing does (-67.6 ps against -64.1 ps on
+the same layout), but the layout does not meet them. Flat timing (scratch netlist and
+SPEF, not a make stage) reads on the routed top before the ECOs func SS setup +12.2 ps,
+hold at FF -11.7 ps in func and -18.0 ps in the test modes; after the timing ECO and the
+threshold-voltage stage (`7_vt`) setup **-64.1 ps** at
+`u_slice_7/u_input.port_count[43]_reg/D`, hold at FF -11.7 ps in func and -7.1 ps in
+the test modes. Round 1's repair steps bring the flow's figures to setup -33.3 ps and
+hold -9.4 ps. The hold buffers are 9.59% of the top's cell area after global route, over
+the 8% limit (run 032: 5.55%).
 
 The last top layout that finished is run 029's
 ([runs/029-top-second-fix-round.rst](runs/029-top-second-fix-round.rst)). Its round 1 of
@@ -90,7 +94,7 @@ are recorded in [runs/](runs/runs.rst).
 | DRC and LVS, top | kit deck clean | drc: PASS, 3 of 3 items (windows sampled by the command); lvs: PASS, 7 of 7 | run 029, sign-off |
 | Clocks, top | port registers near the mean arrival, clock slew | clocks: PASS, 38 of 38 items; clock pin slew at TT 50.0 ps at most (limit 60 ps; run 027 read 66.2 ps before the last-violation ECO gave two leaf nets a second driver) | run 029, sign-off |
 | Scan chains, top | 8, shift through every chain | 8 chains, 4,722 to 4,734 flops; balance 0.25% (run 027's stitching); shift simulation passes on run 029's final netlist | runs 027 and 029 |
-| Flat timing through the hierarchy | met | last finished layout (run 029): func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D`, hold at FF -4.5 ps in func and -2.1 ps in the test modes: FAIL. Run 032 (check run outside make on rounds 1 and 2 of the last-violation ECO): setup -29.8 ps. Run 033 (views of 5a81ca2), routed top before the ECOs, outside make: setup +12.2 ps, hold at FF -11.7 ps (func) and -18.0 ps (test modes), func hold at SS -5.1 ps: FAIL, not a final layout | run 029, `make check-flat-timing`; runs 032 and 033 |
+| Flat timing through the hierarchy | met | last finished layout (run 029): func SS setup -21.2 ps at `u_slice_3/u_input.port_count[32]_reg/D`, hold at FF -4.5 ps in func and -2.1 ps in the test modes: FAIL. Run 032 (rounds 1 and 2 of the last-violation ECO, outside make): setup -29.8 ps. Run 033 (views of 5a81ca2), outside make, not final layouts: routed top before the ECOs setup +12.2 ps, hold at FF -11.7 ps (func) and -18.0 ps (test modes); after `7_vt` setup -64.1 ps at `u_slice_7/u_input.port_count[43]_reg/D`, hold at FF -11.7 ps (func) and -7.1 ps (test modes): FAIL | run 029, `make check-flat-timing`; runs 032 and 033 |
 | Whole sign-off run | SIGNOFF PASS at both levels, from one `make signoff` on a clean checkout | not met: no such run has finished. Slice: **SIGNOFF PASS** in runs 031, 032 and 033 from an empty `build/`; top: runs 032 and 033 did not reach sign-off, and run 029's **SIGNOFF PASS** (29 passed) is of a layout that this checkout does not build | run 033, 5a81ca2 (slice); run 029, 6d7699a (top) |
 | Latencies, top bench | receive to bank write at most 8 cycles; slice to slice at most 6 without contention | 8 (252,944 writes); 4 (134,216 uncontended flits) | `make ci-latency` in CI, b3c2268 |
 
@@ -176,8 +180,14 @@ Open, from run 029's final top database unless named:
   on run 032's round 2 the top's timer with the new view reads -29.4 ps where flat timing
   reads -29.8 ps. Run 033's routed top before the ECOs reads setup +12.2 ps flat, and
   hold at FF -11.7 ps in func and -18.0 ps in the test modes and at SS -5.1 ps in func
-  (`u_drain.u_merge_0.u_out_skid.main_data[92]_reg/SI`, a top register); its ECO stages
-  and final layout have not been read by the check.
+  (`u_drain.u_merge_0.u_out_skid.main_data[92]_reg/SI`, a top register). After its timing
+  ECO and `7_vt` it reads setup -64.1 ps on `core_valid[31]` into slice 7, a path with
+  three hold cells (133.9 ps at SS) whose func hold at FF has 36.5 ps to spare (which
+  mode's repair placed them was not read), and hold -11.7 ps at FF on `core_valid[18]`
+  into slice 4. Slice 7's input registers are clocked 126.1 ps before the port budgets'
+  reference at SS and slice 4's 68.3 ps after it at FF, which narrows the core ports'
+  window into the slices from both sides. Its final layout has not been read by the
+  check.
 - Hold buffer area at the top: with the derated views the top sees the slices' input hold
   margins 8.3 to 12.2 ps higher at FF, and its hold repair after clock tree synthesis
   added 1,647 buffers in the test modes (run 032: 322). After global route the hold
