@@ -56,7 +56,7 @@ crossing slacks and the scan enable tree) are of that layout, and stay open unti
 layout that make builds replaces it.
 
 Slice figures are from run 027 (flow of commit e15c89f), whose slack, IR and recorded
-figures the slice sign-off runs of runs 031 and 032 read again, and top figures after placement from run 029
+figures the slice sign-off runs of runs 031 to 033 read again, and top figures after placement from run 029
 (flow of commit 6d7699a), unless a row names another.
 
 The table gives each target with the latest measured figure, the run that made it and the
